@@ -1,0 +1,22 @@
+# Masirah-ERE build and checks. `make ci` is what CI runs; `make signoff` rebuilds everything to GDS.
+SHELL := /bin/bash
+export TMPDIR ?= /tmp
+CONFIG := signoff/masirah_ere.toml
+THREADS ?= 8
+
+include flow/flow.mk
+
+.PHONY: ci check-function check-early check-floorplan test-model signoff clean
+
+# FUNCTION
+check-function:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-function
+
+test-model:
+	python3 -m pytest -q tests
+
+# CI
+ci: test-model check-function place check-early check-floorplan
+
+clean:
+	rm -rf build/*

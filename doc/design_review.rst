@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading and hand calculation, in independent passes on normal
+operation, limits and mode changes, and budgets. A second reading of the plan against the requirements added
+R11 and R12. Every fix below is in the plan and the interface specification, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 30 8 24 16
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The packer never packs
+     - Packets of 32, 32 and 1 bytes from an empty residue. Each cell filled or ended its own beat, so the
+       residue stayed empty and no tail shared a beat with the next head.
+     - serious
+     - A packet's last cell that leaves a partial beat is held for one cycle, then shares the next head's
+       beat or leaves alone.
+     - bench run ``test=packing``: shared beats, positions, 65 beats per 32 packets
+   * - R2
+     - No latency margin
+     - A request raised in the ready-low cycle needed 9 cycles with 8 register stages, and any added stage
+       made it 10.
+     - serious
+     - Half sums folded into the port sums and the packer into the egress register, so 6 stages. Worst case
+       8 of 9.
+     - bench runs ``test=latency`` and ``test=workload``, figure ``first_beat_latency_cycles``
+   * - R3
+     - Ready accepts during reset
+     - The synchronized reset asserts after an edge, but the ready register loaded at that edge is still
+       high, so a handshake at the next edge is taken and dropped by the reset.
+     - serious
+     - Each ready output is its register ANDed with the inverse of the synchronized reset.
+     - bench run ``test=resets``
+   * - R4
+     - Macro inputs not observable in scan
+     - A stuck-at fault on a macro input net beyond its driving flop reaches no scan flop, because the macro
+       is a black box to test.
+     - serious
+     - XOR trees fold each macro's 138 inputs into eight observation flops beside it.
+     - own trace of every macro input to an observation flop on the final netlist, scan shift simulation
+   * - R5
+     - Clock periods not exactly 2:1
+     - 833.3 and 1666.7 ps have no common period in OpenSTA, which pairs edges 0.1 ps apart.
+     - serious
+     - The SDC writes the ``axi_clk`` period as twice the ``clk`` period from one variable.
+     - ``signoff run --early`` and the timing check in ``func`` and ``bist``
+   * - R6
+     - The sizing rule breaks the fixed outline
+     - About 35,000 cells at N = 8 makes the nearest-50,000 rule pick N = 10, whose macro row is about
+       600 um against a 515 um core.
+     - serious
+     - The floorplan is drawn per bank and the outline comes from the first synthesis at the chosen N.
+     - run record of the first synthesis
+   * - R7
+     - Broadcast longer than budgeted
+     - Address and enable pins sit at the north end of the macro, so the path from the south centre to the
+       command registers is about 300 to 315 um at N = 8.
+     - minor
+     - Command registers at the north end of each channel, path read first in placed timing.
+     - placed-timing run record
+   * - R8
+     - Stripe pins too dense over one channel
+     - 256 pins over a 16 um channel need a 0.0625 um pitch.
+     - minor
+     - Cell k's pins spread over bank Dk's whole width, about 0.19 um a pin.
+     - pin order file and the floorplan check in CI
+   * - R9
+     - ``scan_en`` timed in no mode
+     - Held at 0 in ``func`` and ``bist`` and at 1 in ``shift``, so the net is never timed and the gated
+       capture registers get no clock in ``shift``.
+     - minor
+     - ``scan_en`` is a timed input in ``shift``.
+     - timing in ``shift``
+   * - R10
+     - Centre too full
+     - Half-sum registers for both chains and parity put about 2,000 flops and 1,300 XORs in the parity
+       channel.
+     - minor
+     - Half-sum registers removed. Only the port sums and the parity write data stay at the centre.
+     - placement density map in the placed-timing run record
+   * - R11
+     - AXI accepts a BIST start while the core is in reset
+     - ``rst_n`` held low, ``axi_rst_n`` released, ``bist_mode`` = 1. The AXI readies follow only their own
+       reset, so a write of ``BIST_CTRL.START`` is accepted and dropped by the core in reset, and no run
+       follows.
+     - serious
+     - The AXI readies also follow the core reset through a register on ``axi_clk``, and the core logic is
+       cleared two edges after its synchronizer, so no AXI transfer is accepted while the core is in reset.
+     - bench run ``test=resets``
+   * - R12
+     - Stripe and read ports accept transfers in BIST mode
+     - With ``bist_mode`` = 1 and the core out of reset, the readies kept following the slot counter. An
+       accepted stripe was never written, and an accepted read could launch a false beat.
+     - serious
+     - ``wr_ready`` and ``rdP_ready`` are low while ``bist_mode`` is high, and ``bist_mode`` changes only in
+       reset.
+     - bench run ``test=bist``

@@ -1,0 +1,206 @@
+Masirah-ERE plan
+================
+
+Masirah-ERE is the egress read engine of one slice of the switch's coded cell buffer. It stores 32-byte cells
+in ``NUM_DATA_BANKS`` (N) data banks and one parity bank, takes one stripe write in each frame of four cycles,
+and serves two egress ports with one cell read each in the other three cycles. A read that meets the other
+port's read on one bank is rebuilt from the other banks and parity, so the block sustains 1.5 cell reads a
+cycle for any bank pattern. It is one flat level, ``masirah_ere``, in ASAP7 at 1.2 GHz, with March C- memory
+BIST and full scan. What is seen at the ports and registers is in the interface specification; this note
+covers how the block is built and why its sizes are what they are.
+
+Buffer
+------
+
+Each bank is two ``fakeram_256x128`` macros that share a row address: the low macro holds bits 127:0 of a
+cell, the high macro bits 255:128. A bank holds 256 cells, and a stripe is one row across all banks. The
+parity bank's row is the XOR of the data banks' rows. With N data banks there are 2(N + 1) macros.
+
+We chose N by the customer's sizing rule: the value from 6 to 10 whose logic cell count before scan lies
+nearest 50,000 at the first synthesis. The counts and the choice are in the run record of the first
+synthesis.
+
+Pipeline
+--------
+
+All timing after a handshake is fixed, with no stall. Edges are counted from the read handshake H and the
+stripe handshake A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - read pipeline
+     - placed at
+   * - H
+     - request registers (valid, address, flags)
+     - south centre
+   * - H+1
+     - bank command registers, decoded in each bank from the broadcast requests
+     - north end of each bank channel
+   * - H+2
+     - macro read
+     - macros
+   * - H+3
+     - capture registers, clock-gated on the access
+     - south end of each channel
+   * - H+4
+     - port sums (alignment stage), request flags rejoin
+     - centre
+   * - H+5
+     - packer and egress output registers
+     - south edge, above each port's pins
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - write pipeline
+   * - A
+     - data banks' write-data registers and row register
+   * - A+1
+     - parity write data, from two half chains that meet at the parity bank
+   * - A+2
+     - every bank command register takes the write
+   * - A+3
+     - macro write in all macros
+
+The slot counter keeps the write edge A+3 apart from every read edge H+2: a request accepted at A+1 would
+read at A+3, so the read ports are not ready in slot 1. Latency from the first valid cycle to the first byte
+on the bus is six cycles, seven when the request first meets the slot-1 cycle, and one more for a packet's
+last cell that the packer holds. The worst case is 8 against the limit of 9, so one edge is spare. We keep it
+for the longest wire stage if placed timing asks for it.
+
+Each port has one 256-bit XOR chain along the strip. A bank adds its captured cell into the chain of the port
+that it read for and zero otherwise. A direct read is then a sum with one nonzero term, a rebuilt read the
+sum of the other data rows and parity. Both leave the alignment stage at the same edge, so order and latency
+match without any reorder buffer.
+
+Floorplan
+---------
+
+The block is a strip between the ingress cell writer to the north and the egress port logic to the south.
+The floorplan is drawn per bank, so that it follows N.
+
+* One row of macros runs west to east. From the west: the 32 um west region (AXI slave, register file, BIST
+  sequencer), then banks D0 to D(N/2-1), the parity bank P, and D(N/2) to D(N-1). Both read chains and the
+  parity chain meet at P in the centre.
+* In each bank the west macro is mirrored (MY) and the east macro is not, so both pin edges face one channel
+  of 16 um. Neighbouring banks stand 2 um apart under a placement blockage.
+* The macro pins set the order inside a channel: read data in the south 37 um, write data above it, and
+  address, enables and clock at the north end. The capture registers therefore sit low in the channel and
+  feed the chains in the south band, the write-data registers sit in the middle, fed from the north edge,
+  and the command registers sit at the north end.
+* North edge: cell k's 256 stripe pins spread over bank Dk's width, with the row, valid and ready pins over
+  the centre. South edge: port 0's request and egress pins west of the centre, port 1's east of it, and
+  ``clk`` and ``rst_n`` between them. West edge: AXI4-Lite, BIST and scan.
+
+Sizes
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - from
+   * - macro
+     - 16.72 x 84.0 um, 1,404.5 um2
+     - kit LEF
+   * - bank pitch
+     - 51.44 um
+     - two macros (33.44 um), a 16 um channel, a 2 um gap
+   * - core length
+     - 32 + 51.44 (N + 1) um
+     - west region and banks
+   * - core height
+     - (macro area + cell area after scan) / 0.48 / core length
+     - starting utilization of 48%
+   * - macro row placement
+     - 84 um tall, about 30 um south band, 15 um north band
+     - chain and broadcast wiring in the bands
+
+The outline is fixed at RTL freeze from these rules and never grows afterwards.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - notes
+   * - ``clk``
+     - 833.3 ps
+     - datapath, BIST, slot counter
+   * - ``axi_clk``
+     - 1,666.7 ps
+     - register file, divided from ``clk`` outside the block
+
+The SDC writes the ``axi_clk`` period as exactly twice the ``clk`` period from one variable. Written as
+833.3 and 1666.7 ps, OpenSTA finds no common period and pairs edges 0.1 ps apart. The two clocks are timed
+together and never cut apart, so every path between them is an ordinary timed path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+   * - ``func``
+     - as above
+     - ``bist_mode`` = 0, ``scan_en`` = 0
+   * - ``bist``
+     - as above
+     - ``bist_mode`` = 1, ``scan_en`` = 0
+   * - ``shift``
+     - both at 10 ns
+     - ``bist_mode`` = 0, ``scan_en`` timed
+
+In ``shift`` we leave ``scan_en`` free with an input delay. OpenSTA passes no edge through an ICG whose test
+enable is held at 1, so holding it would leave the gated capture registers untimed.
+
+Clock tree
+^^^^^^^^^^
+
+``clk`` enters at the south centre and feeds a placed trunk running east and west, with a tree below each
+tap. The macro clock pins hang on taps about 60 ps ahead of their channel's registers. This meets the macros'
+50 ps input hold by skew instead of delay chains, and the read data gets the same time back on its capture
+path. Port registers sit within 30 ps of the mean arrival.
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - period at SS 0.63 V 100 C
+     - 833.3 ps, 25 ps setup and 8 ps hold uncertainty, 5% OCV on cells and nets
+   * - macro read path
+     - 218 ps clock to output in the kit's typical view, with 10% derate 240 ps, leaving about 500 ps for the
+       capture register's setup and wiring
+   * - memory path margin
+     - setup slack of at least 83 ps (10% of the period) into macro inputs and from macro outputs to capture
+       registers, with BIST logic in place
+   * - placed timing
+     - worst setup slack no worse than -42 ps (5%) before the clock tree
+   * - SLVT share
+     - at most 25% of cells
+
+Timing that rests on the fakeram views is an estimate: the kit ships one typical view of the macro, which we
+derate by 10%.
+
+Test
+----
+
+BIST runs March C- on all macros at once at 1.2 GHz. Its multiplexers sit in front of the command and
+write-data registers and its comparators behind the capture registers, so every functional macro pin is
+driven by a register and read into one. Results travel to the register file through pipeline registers.
+
+Scan is full, in 24 chains within 5% of one another in length, swapped and stitched by our own scripts after
+placement, since the flow's scan replacement fails on this kit. A macro is a black box to test, so each
+macro's 138 input nets are folded by XOR trees into eight observation flops beside it. Every capture
+register is a scan flop and so is controllable.
