@@ -1,0 +1,11 @@
+set_thread_count $::env(THREADS)
+read_db $::env(STAGE_INPUT)
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+read_sdc $::env(STAGE_SDC)
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+report_design_area
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,168 @@
+set_thread_count $::env(THREADS)
+read_db $::env(STAGE_INPUT)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chains 24
+set column_width 10800
+
+# CLOCK DOMAINS
+# A flop's domain is the clock port that its clock pin reaches back through buffers and clock gates.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set source ""
+        foreach pin {CLK A} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                set source [$iterm getNet]
+                break
+            }
+        }
+        if {$source eq ""} {
+            return ""
+        }
+        set net $source
+    }
+    return ""
+}
+
+# SCAN FLOPS IN PLACEMENT ORDER
+# Flops are ordered domain by domain, in columns 10.8 um wide from west to east, up one column and
+# down the next, and the order is cut into chains that differ by one flop at most.
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set domain [clock_port [[$inst findITerm CLK] getNet]]
+    if {$domain eq ""} {
+        error "no clock port found for [$inst getName]"
+    }
+    lassign [$inst getLocation] x y
+    set column [expr {$x / $column_width}]
+    set rank [expr {$column % 2 == 0 ? $y : -$y}]
+    lappend flops [list [expr {$domain eq "axi_clk" ? 0 : 1}] $column $rank $x $inst $domain]
+}
+set flops [lsort -integer -index 2 $flops]
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+set count [llength $flops]
+puts "scan stitch: $count flops into $chains chains"
+
+# A chain must not end on the first stage of a reset synchronizer, so such a flop is moved one
+# place back from a chain end.
+proc synchronizer_first_stage {inst} {
+    set net [[$inst findITerm D] getNet]
+    return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+set scan_enable [$block findNet scan_en]
+set lockups 0
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
+    set members [lrange $flops $start [expr {$start + $length - 1}]]
+    incr start $length
+    if {[synchronizer_first_stage [lindex $members end 4]]} {
+        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    }
+
+    # Scan input port to the first scan input.
+    set in_term [$block findBTerm "scan_in\[$chain\]"]
+    set in_net [$in_term getNet]
+    if {$in_net eq "NULL"} {
+        set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $in_term connect $in_net
+    }
+    set previous_net $in_net
+    set previous_domain [lindex $members 0 5]
+    set previous_clock ""
+
+    foreach member $members {
+        lassign $member order column rank x inst domain
+        # A lockup latch, open while the launching clock is low, joins two domains in one chain.
+        if {$domain ne $previous_domain} {
+            set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] "scan_lockup_$chain"]
+            [$latch findITerm D] connect $previous_net
+            [$latch findITerm CLK] connect $previous_clock
+            set previous_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+            [$latch findITerm Q] connect $previous_net
+            set location [$inst getLocation]
+            $latch setLocation [lindex $location 0] [lindex $location 1]
+            $latch setPlacementStatus PLACED
+            incr lockups
+        }
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $previous_net
+        set output [$inst findITerm QN]
+        set previous_net [$output getNet]
+        if {$previous_net eq "NULL"} {
+            set previous_net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+            $output connect $previous_net
+        }
+        set previous_domain $domain
+        set previous_clock [[$inst findITerm CLK] getNet]
+    }
+
+    # Last scan output to the scan output port through a buffer of its own.
+    set out_term [$block findBTerm "scan_out\[$chain\]"]
+    if {[$out_term getNet] ne "NULL"} {
+        $out_term disconnect
+    }
+    set out_net [odb::dbNet_create $block "scan_out_$chain"]
+    $out_term connect $out_net
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $previous_net
+    [$buffer findITerm Y] connect $out_net
+    set location [[lindex $members end 4] getLocation]
+    $buffer setLocation [lindex $location 0] [lindex $location 1]
+    $buffer setPlacementStatus PLACED
+    puts "scan stitch: chain $chain has $length flops"
+}
+puts "scan stitch: $lockups lockup latches"
+
+# UNUSED CONSTANTS
+# The scan outputs were tied low before stitching, and those ties are now left without a load.
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            set used 1
+        }
+    }
+    if {!$used} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                $iterm disconnect
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+
+write_db $::env(STAGE_OUTPUT)
