@@ -28,3 +28,8 @@ export ABC_AREA = 0
 # The stock adder map (FAx1, HAxp5) and the generic ABC pass inside synth gave slow logic at this size.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+
+# ROUTING
+# M8 and M9 carry the chip grid, so signals end at M7.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

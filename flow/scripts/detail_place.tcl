@@ -6,4 +6,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# New cells join the supply nets.
+global_connect
+
 write_db $::env(STAGE_OUTPUT)

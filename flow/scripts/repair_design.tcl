@@ -8,4 +8,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 report_design_area
 
+# New cells join the supply nets.
+global_connect
+
 write_db $::env(STAGE_OUTPUT)

@@ -165,4 +165,7 @@ foreach net [$block getNets] {
     }
 }
 
+# New cells join the supply nets.
+global_connect
+
 write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,134 @@
+# SETTINGS
+FLOW_BUILD ?= build/flow
+NUM_DATA_BANKS ?=
+PIN_ORDER ?= flow/masirah_ere.pins
+THREADS ?= 8
+FLOW_SCRIPTS := flow/scripts
+VERILOG_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+MODES := func bist shift
+
+# Yosys maps every flop to DFFHQx4, which has no scan twin, and the platform sets DONT_USE_CELLS
+# with '=', so the list is given on the command line.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
+	NUM_CORES=$(THREADS) \
+	'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+	$(if $(NUM_DATA_BANKS),NUM_DATA_BANKS=$(NUM_DATA_BANKS))
+ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/masirah_ere/base
+STAGE_ENV := THREADS=$(THREADS) FLOW_SCRIPTS=$(CURDIR)/$(FLOW_SCRIPTS) STAGE_SDC=constraints/func.sdc PIN_ORDER=$(PIN_ORDER)
+
+.PHONY: synth floorplan place flow-ci check-constraints check-floorplan check-early check-flow-faults pin-order flow-image FORCE
+
+synth: $(FLOW_BUILD)/1_synth.odb
+floorplan: $(FLOW_BUILD)/2_5_pdn.odb
+place: $(FLOW_BUILD)/3_4_place.odb $(FLOW_BUILD)/reports/place_timing.rpt
+flow-ci: place check-constraints check-floorplan check-flow-faults check-early
+
+# CONTENT STAMPS
+# A stage's .sum file holds the hashes of everything that it reads and is rewritten only when they
+# change, so a stage reruns on a change of content and not on a newer time stamp.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+$(FLOW_BUILD)/1_synth.sum: $(VERILOG_SOURCES) design.json flow/config.mk flow/flow.mk constraints/func.sdc constraints/masirah_ere.tcl FORCE
+	$(call content_stamp,$(NUM_DATA_BANKS) $(FLOW_DONT_USE))
+
+$(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/1_synth.sum
+	$(ORFS) clean_synth
+	$(ORFS) synth > $(FLOW_BUILD)/1_synth.log 2>&1 || { tail -20 $(FLOW_BUILD)/1_synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	@mkdir -p $(FLOW_BUILD)/reports
+	python3 $(FLOW_SCRIPTS)/synth_summary.py $(FLOW_BUILD)/orfs/reports/asap7/masirah_ere/base/synth_stat.txt > $(FLOW_BUILD)/reports/synth_cells.txt
+	cat $(FLOW_BUILD)/reports/synth_cells.txt
+
+# OWN STAGES
+# $(call stage,OUTPUT,INPUT,SCRIPT,EXTRA INPUTS)
+define stage
+$(FLOW_BUILD)/$(1).sum: $(FLOW_BUILD)/$(2).odb $(FLOW_SCRIPTS)/$(3).tcl $(4) FORCE
+	$$(call content_stamp,$(THREADS))
+
+$(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sum
+	$(STAGE_ENV) STAGE_INPUT=$(FLOW_BUILD)/$(2).odb STAGE_OUTPUT=$$@ \
+		openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_BUILD)/$(1).log \
+		$(FLOW_SCRIPTS)/$(3).tcl > /dev/null || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }
+endef
+
+LIBRARY_INPUTS := $(FLOW_SCRIPTS)/libraries.tcl constraints/func.sdc constraints/masirah_ere.tcl
+$(eval $(call stage,2_1_scan,1_synth,scan_swap,))
+$(eval $(call stage,2_2_floorplan,2_1_scan,floorplan,))
+$(eval $(call stage,2_3_tapcell,2_2_floorplan,tapcell,))
+$(eval $(call stage,2_4_pins,2_3_tapcell,pins,$(PIN_ORDER)))
+$(eval $(call stage,2_5_pdn,2_4_pins,pdn,))
+$(eval $(call stage,3_1_global_place,2_5_pdn,global_place,$(LIBRARY_INPUTS)))
+$(eval $(call stage,3_2_scan_stitch,3_1_global_place,scan_stitch,))
+$(eval $(call stage,3_3_repair_design,3_2_scan_stitch,repair_design,$(LIBRARY_INPUTS)))
+$(eval $(call stage,3_4_place,3_3_repair_design,detail_place,))
+
+# PIN ORDER
+# The committed order is rewritten by 'make pin-order'. A trial build at another bank count
+# writes its own into its build folder.
+pin-order:
+	python3 flow/make_pin_order.py --banks $(or $(NUM_DATA_BANKS),8) --output $(PIN_ORDER)
+
+$(FLOW_BUILD)/masirah_ere.pins: flow/make_pin_order.py
+	python3 flow/make_pin_order.py --banks $(NUM_DATA_BANKS) --output $@
+
+# REPORTS
+$(FLOW_BUILD)/reports/place_timing.rpt: $(FLOW_BUILD)/3_4_place.odb $(FLOW_SCRIPTS)/report_place.tcl $(LIBRARY_INPUTS)
+	@mkdir -p $(@D)
+	$(STAGE_ENV) STAGE_INPUT=$< REPORT=$@ \
+		openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_BUILD)/report_place.log \
+		$(FLOW_SCRIPTS)/report_place.tcl > /dev/null || { tail -20 $(FLOW_BUILD)/report_place.log; exit 1; }
+	@grep -A4 "^worst setup" $@
+
+PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x128.lef)
+flow-image: $(FLOW_BUILD)/3_4_place.odb
+	@mkdir -p $(FLOW_BUILD)/reports
+	STAGE_INPUT=$< IMAGE_DEF=$(FLOW_BUILD)/reports/place.def IMAGE_DENSITY=$(FLOW_BUILD)/reports/density.csv \
+		openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_BUILD)/image.log $(FLOW_SCRIPTS)/image_data.tcl > /dev/null
+	klayout -zz -rd layout=$(FLOW_BUILD)/reports/place.def -rd lefs="$(PLATFORM_LEFS)" \
+		-rd density=$(FLOW_BUILD)/reports/density.csv -rd image=$(FLOW_BUILD)/reports/place.png -r $(FLOW_SCRIPTS)/image.py
+
+# CHECKS
+check-constraints: $(FLOW_BUILD)/3_4_place.odb
+	for mode in $(MODES); do \
+		$(STAGE_ENV) STAGE_INPUT=$< STAGE_SDC=constraints/$$mode.sdc \
+			openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_BUILD)/check_$$mode.log \
+			$(FLOW_SCRIPTS)/check_constraints.tcl > /dev/null || { tail -20 $(FLOW_BUILD)/check_$$mode.log; exit 1; }; \
+	done
+
+check-floorplan: $(FLOW_BUILD)/3_4_place.odb
+	openroad -no_init -no_splash -exit -threads $(THREADS) -python scripts/check_floorplan.py $< flow/config.mk $(PIN_ORDER)
+
+check-early: $(FLOW_BUILD)/3_4_place.odb
+	signoff run signoff/masirah_ere.toml --early $< --out build/signoff-early
+
+# CHECKS ON BAD INPUTS
+# Each check must reject a broken input: constraints that name a missing port or leave registers
+# unclocked, and a copy of the placed database with one macro flipped and off the grid.
+check-flow-faults: $(FLOW_BUILD)/3_4_place.odb
+	for case in constraints_unmatched constraints_unclocked; do \
+		if $(STAGE_ENV) STAGE_INPUT=$< STAGE_SDC=tests/cases/$$case.sdc \
+			openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_BUILD)/fault_$$case.log \
+			$(FLOW_SCRIPTS)/check_constraints.tcl > /dev/null; then \
+			echo "check_constraints.tcl accepted tests/cases/$$case.sdc"; exit 1; \
+		fi; \
+	done
+	STAGE_INPUT=$< STAGE_OUTPUT=$(FLOW_BUILD)/damaged.odb \
+		openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_BUILD)/damaged.log \
+		$(FLOW_SCRIPTS)/damage_floorplan.tcl > /dev/null
+	if openroad -no_init -no_splash -exit -threads $(THREADS) -python scripts/check_floorplan.py \
+		$(FLOW_BUILD)/damaged.odb flow/config.mk $(PIN_ORDER) > $(FLOW_BUILD)/damaged_check.log 2>&1; then \
+		echo "check_floorplan.py accepted the damaged database"; exit 1; \
+	fi
+	grep "^FAIL" $(FLOW_BUILD)/damaged_check.log
+	@echo "every check rejected its bad input"

@@ -1,0 +1,18 @@
+read_db $::env(STAGE_INPUT)
+
+# DAMAGED COPY
+# One bank's west macro is turned to R0 and pushed 0.02 um off the placement grid, which
+# the floorplan check must reject.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "*u_ram_lo.u_macro" [$inst getName]]} {
+        set victim $inst
+    }
+}
+lassign [$victim getLocation] x y
+$victim setPlacementStatus PLACED
+$victim setOrient R0
+$victim setLocation [expr {$x + 20}] $y
+$victim setPlacementStatus FIRM
+puts "damaged [$victim getName]"
+
+write_db $::env(STAGE_OUTPUT)

@@ -1,0 +1,41 @@
+#!/usr/bin/env python3
+"""Count the cells of the synthesized netlist from the Yosys statistics."""
+
+import re
+import sys
+
+
+def main():
+    counts = {}
+    pattern = re.compile(r"^\s+(\d+)\s+\S+\s+(\S+_ASAP7_75t_(L|R|SL)|fakeram\S*)\s*$")
+    with open(sys.argv[1]) as stat:
+        for line in stat:
+            match = pattern.match(line)
+            if match:
+                counts[match.group(2)] = counts.get(match.group(2), 0) + int(match.group(1))
+    if not counts:
+        sys.exit(f"no cell counts found in {sys.argv[1]}")
+
+    macros = sum(n for cell, n in counts.items() if cell.startswith("fakeram"))
+    cells = {cell: n for cell, n in counts.items() if not cell.startswith("fakeram")}
+    total = sum(cells.values())
+    buffers = sum(n for cell, n in cells.items() if cell.startswith("BUF"))
+    ties = sum(n for cell, n in cells.items() if cell.startswith("TIE"))
+    flops = sum(n for cell, n in cells.items() if cell.startswith("DFF"))
+    gates = sum(n for cell, n in cells.items() if cell.startswith("ICG"))
+    by_vt = {vt: sum(n for cell, n in cells.items() if cell.endswith("_" + vt)) for vt in ("L", "R", "SL")}
+
+    print(f"standard cells       {total}")
+    print(f"logic cells          {total - buffers - ties}")
+    print(f"buffers              {buffers}")
+    print(f"flops                {flops}")
+    print(f"clock gates          {gates}")
+    print(f"macros               {macros}")
+    for vt, name in (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT")):
+        print(f"{name:<20} {by_vt[vt]} ({100.0 * by_vt[vt] / total:.1f}%)")
+    if 100.0 * by_vt["SL"] / total > 25.0:
+        sys.exit("SLVT share above 25%")
+
+
+if __name__ == "__main__":
+    main()
