@@ -345,6 +345,21 @@ def test_rebuild_equals_direct_on_every_bank():
     assert [egress.data for _, egress in bench.beats[0]] == cells
 
 
+def test_port_1_is_rebuilt_from_the_other_banks_and_parity():
+    bench = Bench(seed=5)
+    cells = bench.write_row(90)
+    bench.drain()
+    bench.core.memory[3][90] = bytes(32)
+    bench.wait_slot(2)
+    bench.request(0, 90, 3)
+    bench.request(1, 90, 3)
+    bench.request(0, 90, 4)
+    bench.request(1, 90, 3)
+    bench.drain()
+    assert [egress.data for _, egress in bench.beats[0]] == [bytes(32), cells[4]]
+    assert [egress.data for _, egress in bench.beats[1]] == [cells[3], bytes(32)]
+
+
 @pytest.mark.parametrize("banks", [6, 10])
 def test_out_of_range_bank_reads_zero_and_rebuilds_nothing(banks):
     bench = Bench(banks=banks)
