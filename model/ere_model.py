@@ -1,5 +1,3 @@
-"""Port-level reference model of Masirah-ERE, cycle by cycle on the core clock."""
-
 from dataclasses import dataclass, field
 from typing import List, Optional
 
@@ -161,8 +159,8 @@ class Core:
 
     step() applies one rising edge of clk with the inputs sampled there and returns the outputs of the
     cycle that follows it. Rows are None until a stripe or a BIST run has written them, and a row whose
-    stripe was in flight when the core reset arrived goes back to None, because the specification leaves
-    open whether it is written.
+    stripe was in flight when the core reset arrived goes back to None, because such a stripe may or may
+    not be written.
     """
 
     def __init__(self, banks: int = 8):
