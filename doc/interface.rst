@@ -303,14 +303,17 @@ BIST
 ports accept nothing and the egress buses stay idle.
 
 A run starts on a rising edge of ``bist_start`` or on a write of 1 to ``BIST_CTRL.START``, if ``bist_mode`` is
-high and no run is in progress. Otherwise the start is ignored. A run first waits 8 cycles, so that transfers
-accepted before ``bist_mode`` rose leave the pipeline, then runs March C- on all 2(N+1) macros at once, one
-macro access a cycle:
+high and no run is in progress. Otherwise the start is ignored. ``bist_start`` is sampled at every edge, also
+in reset, so a level that rose during a core reset is not a start. A run first waits 8 cycles, so that
+transfers accepted before ``bist_mode`` rose leave the pipeline, then runs March C- on all 2(N+1) macros at
+once, one macro access a cycle:
 
 (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), (r0)
 
-with all-zero and all-one words. It takes about 2,600 cycles and leaves every row at zero, so the parity of
-every row is consistent afterwards.
+with all-zero and all-one words. The first and last elements also run upward. From the edge that samples
+``bist_start`` high to the rise of ``bist_done`` a run takes 2,582 cycles: 2 to detect the start, 8 to wait,
+2,560 accesses and 12 to bring the last compare home. It leaves every row at zero, so the parity of every row
+is consistent afterwards.
 
 For each macro the run records whether any read differed from the expected word and the row of the first
 such read, in the order of the march. ``bist_done`` rises when the run ends and stays high until the next
@@ -366,5 +369,6 @@ A read of an address outside the table returns 0 with ``SLVERR``, and a write th
 ``SLVERR``. A write to a read-only register is ignored with ``OKAY``. Every other access gets ``OKAY``.
 
 The BIST results are carried into the register domain by pipeline registers. A read whose AR is accepted 8
-``clk`` cycles or more after an event sees it. ``BUSY`` reads 1 from then on until the run ends, and
+``clk`` cycles or more after an event sees it, where the event is the B handshake of a ``START`` write, the
+edge that samples a rising ``bist_start``, or the rise of ``bist_done``. ``BUSY`` reads 1 from then on until the run ends, and
 ``DONE``, ``FAIL``, the map and the addresses are cleared by a start and by a core reset.
