@@ -31,12 +31,13 @@ flow-ci: place check-constraints check-floorplan check-flow-faults check-early
 # change, so a stage reruns on a change of content and not on a newer time stamp.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # SYNTHESIS
-$(FLOW_BUILD)/1_synth.sum: $(VERILOG_SOURCES) design.json flow/config.mk flow/flow.mk constraints/func.sdc constraints/masirah_ere.tcl FORCE
+# Synthesis reads only the clock period from the constraints, which func.sdc sets.
+$(FLOW_BUILD)/1_synth.sum: $(VERILOG_SOURCES) design.json flow/config.mk constraints/func.sdc FORCE
 	$(call content_stamp,$(NUM_DATA_BANKS) $(FLOW_DONT_USE))
 
 $(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/1_synth.sum

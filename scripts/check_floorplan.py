@@ -241,12 +241,38 @@ def scan_successor(net, out_port):
     return found, reached_out
 
 
+def reaches_port(net, port, known):
+    """Whether the net is driven from the port through buffers only."""
+    path = []
+    result = False
+    while net is not None:
+        if net.getName() in known:
+            result = known[net.getName()]
+            break
+        path.append(net.getName())
+        if any(bterm.getName() == port for bterm in net.getBTerms()):
+            result = True
+            break
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+            break
+        net = drivers[0].getInst().findITerm("A").getNet()
+    for name in path:
+        known[name] = result
+    return result
+
+
 def check_scan(block):
     flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential() and not inst.getMaster().isBlock()
              and not inst.getMaster().getName().startswith(("ICG", "DLL", "DHL"))]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")]
     if plain:
         fail(f"{len(plain)} flops without scan, such as {plain[0]}")
+    enabled = {}
+    unenabled = [inst.getName() for inst in flops if inst.getMaster().getName().startswith("SDF")
+                 and not reaches_port(inst.findITerm("SE").getNet(), "scan_en", enabled)]
+    if unenabled:
+        fail(f"{len(unenabled)} scan flops whose SE does not come from scan_en, such as {unenabled[0]}")
     lengths = []
     seen = set()
     for chain in range(CHAINS):

@@ -4,7 +4,6 @@ read_db $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chains 24
-set column_width 10800
 
 # CLOCK DOMAINS
 # A flop's domain is the clock port that its clock pin reaches back through buffers and clock gates.
@@ -40,8 +39,13 @@ proc clock_port {net} {
 }
 
 # SCAN FLOPS IN PLACEMENT ORDER
-# Flops are ordered domain by domain, in columns 10.8 um wide from west to east, up one column and
-# down the next, and the order is cut into chains that differ by one flop at most.
+# Flops are ordered along a loop that runs east through the south half of the block and back west
+# through the north half, with the axi_clk domain first. Chain k takes every 24th flop from the
+# k-th on, so every chain starts and ends at the west edge, where its ports are, and consecutive
+# members of a chain stay close. Chain lengths differ by one flop at most.
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set loop_length [expr {2 * [$core xMax]}]
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -52,11 +56,9 @@ foreach inst [$block getInsts] {
         error "no clock port found for [$inst getName]"
     }
     lassign [$inst getLocation] x y
-    set column [expr {$x / $column_width}]
-    set rank [expr {$column % 2 == 0 ? $y : -$y}]
-    lappend flops [list [expr {$domain eq "axi_clk" ? 0 : 1}] $column $rank $x $inst $domain]
+    set along [expr {$y < $middle ? $x : $loop_length - $x}]
+    lappend flops [list [expr {$domain eq "axi_clk" ? 0 : 1}] $along $inst $domain]
 }
-set flops [lsort -integer -index 2 $flops]
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
@@ -69,14 +71,24 @@ proc synchronizer_first_stage {inst} {
     return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
 }
 
+# Every scan flop takes its enable from scan_en.
 set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+    set scan_enable [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $scan_enable
+}
+foreach member $flops {
+    [[lindex $member 2] findITerm SE] connect $scan_enable
+}
+
 set lockups 0
-set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set length [expr {$count / $chains + ($chain < $count % $chains ? 1 : 0)}]
-    set members [lrange $flops $start [expr {$start + $length - 1}]]
-    incr start $length
-    if {[synchronizer_first_stage [lindex $members end 4]]} {
+    set members {}
+    for {set index $chain} {$index < $count} {incr index $chains} {
+        lappend members [lindex $flops $index]
+    }
+    set length [llength $members]
+    if {[synchronizer_first_stage [lindex $members end 2]]} {
         set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
     }
 
@@ -88,11 +100,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         $in_term connect $in_net
     }
     set previous_net $in_net
-    set previous_domain [lindex $members 0 5]
+    set previous_domain [lindex $members 0 3]
     set previous_clock ""
 
     foreach member $members {
-        lassign $member order column rank x inst domain
+        lassign $member order along inst domain
         # A lockup latch, open while the launching clock is low, joins two domains in one chain.
         if {$domain ne $previous_domain} {
             set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] "scan_lockup_$chain"]
@@ -128,7 +140,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $previous_net
     [$buffer findITerm Y] connect $out_net
-    set location [[lindex $members end 4] getLocation]
+    set location [[lindex $members end 2] getLocation]
     $buffer setLocation [lindex $location 0] [lindex $location 1]
     $buffer setPlacementStatus PLACED
     puts "scan stitch: chain $chain has $length flops"

@@ -3,14 +3,10 @@ read_db $::env(STAGE_INPUT)
 
 # SCAN FLOP SWAP
 # Every DFFHQN becomes the SDFH of the same drive and Vt, which has the same QN output. The test
-# enable goes to scan_en, and the scan input is tied to the enable net until chains are stitched.
+# pins stay open until the chains are stitched after global placement, because a scan enable that
+# reaches every flop would keep the timing-driven placer rebuffering it for many minutes.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_enable [$block findNet scan_en]
-if {$scan_enable eq "NULL"} {
-    error "scan_en net not found"
-}
-
 set swapped 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -30,8 +26,6 @@ foreach inst [$block getInsts] {
             [$scan_inst findITerm $pin] connect $net
         }
     }
-    [$scan_inst findITerm SE] connect $scan_enable
-    [$scan_inst findITerm SI] connect $scan_enable
     incr swapped
 }
 
