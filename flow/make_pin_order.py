@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write the pin order of masirah_ere for a given number of data banks."""
-
 import argparse
 import math
 
@@ -10,7 +8,7 @@ def bus(name, width):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the pin order of masirah_ere.")
     parser.add_argument("--banks", type=int, required=True, help="NUM_DATA_BANKS")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()

@@ -1,8 +1,3 @@
-"""Hold a placed masirah_ere database and the flow settings to the floorplan and scan targets.
-
-Run inside OpenROAD: openroad -python scripts/check_floorplan.py DATABASE FLOW_CONFIG PIN_ORDER
-"""
-
 import re
 import sys
 

@@ -1,8 +1,4 @@
-"""Draw the placed layout and its cell density as PNG files, in KLayout batch mode.
-
-klayout -zz -rd layout=DEF -rd lefs="LEF ..." -rd density=CSV -rd image=PNG -r flow/scripts/image.py
-"""
-
+# KLayout batch script. flow.mk passes layout, lefs, density and image with -rd.
 import pya
 
 options = pya.LoadLayoutOptions()
@@ -15,6 +11,10 @@ view.load_layout(layout, options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.add_missing_layers()
+for layer in view.each_layer():
+    name = layer.source.split("@")[0].strip()
+    layer.visible = "OUTLINE" in name or name.startswith("M9") or name.startswith("M4.PIN") or name.startswith("M5.PIN")
 view.zoom_fit()
 extent = view.cellview(0).cell.dbbox()
 width = 2400

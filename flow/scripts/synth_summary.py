@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Count the cells of the synthesized netlist from the Yosys statistics."""
-
 import re
 import sys
 
