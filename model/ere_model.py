@@ -368,6 +368,10 @@ def register_write_response(address: int, banks: int) -> int:
 
 # MARCH C-
 
+BIST_WAIT = 8
+BIST_START_DETECT = 2
+BIST_COMPARE_TAIL = 12
+
 MARCH_C_MINUS = [
     ("up", ["w0"]),
     ("up", ["r0", "w1"]),
@@ -396,3 +400,9 @@ def march_first_failure(rows: int = ROWS, stuck_row: Optional[int] = None, stuck
                 elif contents[row] != value and first is None:
                     first = row
     return first, accesses
+
+
+def bist_run_cycles(rows: int = ROWS) -> int:
+    """Cycles from the first cycle in which bist_start is high to the first in which bist_done is high."""
+    _, accesses = march_first_failure(rows)
+    return BIST_START_DETECT + BIST_WAIT + accesses + BIST_COMPARE_TAIL

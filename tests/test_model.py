@@ -480,3 +480,7 @@ def test_march_passes_without_fault_and_from_any_start():
 def test_fault_macro_index():
     assert ere.macro_index(3, 1) == 7
     assert ere.macro_index(BANKS, 0) == 2 * BANKS
+
+
+def test_bist_run_length():
+    assert ere.bist_run_cycles() == 2582
