@@ -163,7 +163,7 @@ class Core:
     not be written.
     """
 
-    def __init__(self, banks: int = 8):
+    def __init__(self, banks: int = 10):
         if not 6 <= banks <= 10:
             raise ValueError("NUM_DATA_BANKS must lie between 6 and 10")
         self.banks = banks
