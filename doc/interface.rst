@@ -222,7 +222,10 @@ In a beat:
 When ``egP_valid`` is low, ``egP_data`` and the flags and positions hold the values of the last beat (0 after
 reset).
 
-A stream of 65-byte packets (three cells of 32, 32 and 1 bytes) takes 65 beats for every 32 packets.
+A stream of 65-byte packets (three cells of 32, 32 and 1 bytes) takes 65 beats for every 32 packets when
+each packet's first cell reaches the packer in the cycle after the previous packet's last cell. A last cell
+accepted at the edge that ends slot 0 is followed by the empty slot 1, so its tail leaves alone, and a port
+whose every last cell falls there sends 96 beats for 32 packets.
 
 Illegal traffic is packed by the same rule, so the bytes on the bus keep their order and no beat is lost.
 Only the flags can be wrong: a ``sop`` on a cell whose bytes all stay in the residue is not reported. The
@@ -310,14 +313,15 @@ once, one macro access a cycle:
 
 (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), (r0)
 
-with all-zero and all-one words. The first and last elements also run upward. From the edge that samples
-``bist_start`` high to the rise of ``bist_done`` a run takes 2,582 cycles: 2 to detect the start, 8 to wait,
-2,560 accesses and 12 to bring the last compare home. It leaves every row at zero, so the parity of every row
+with all-zero and all-one words. The first and last elements also run upward. Counted as latency is, from
+the first cycle in which ``bist_start`` is high to the first cycle in which ``bist_done`` is high, a run takes
+2,582 cycles: 2 to detect the start, 8 to wait, 2,560 accesses and 12 to bring the last compare home. From the
+edge that accepts the W transfer of a ``START`` write it takes 2,584 cycles. It leaves every row at zero, so the parity of every row
 is consistent afterwards.
 
 For each macro the run records whether any read differed from the expected word and the row of the first
 such read, in the order of the march. ``bist_done`` rises when the run ends and stays high until the next
-start or a core reset. ``bist_fail`` is high with ``bist_done`` when any macro failed.
+start or a core reset. ``bist_fail`` is high together with ``bist_done`` when any macro failed, and low at all other times.
 
 Macro m is bank k = m / 2, half m % 2, where banks 0 to N-1 are the data banks, bank N is the parity bank, half
 0 holds bits 127:0 of a cell and half 1 bits 255:128.
@@ -325,10 +329,12 @@ Macro m is bank k = m / 2, half m % 2, where banks 0 to N-1 are the data banks, 
 AXI4-Lite
 ---------
 
-The slave takes one write and one read at a time. AW and W may come in either order or together. B follows
-once both have been accepted, and the next AW and W are accepted after the B handshake. R follows an
-accepted AR, and the next AR is accepted after the R handshake. ``axi_rdata``, ``axi_rresp`` and ``axi_bresp``
-hold their values when their valid is low.
+The slave takes one write and one read at a time. AW and W may come in either order or together. B is valid
+two ``axi_clk`` cycles after the later of the AW and W handshakes, and the next AW and W are accepted after
+the B handshake. R is valid two ``axi_clk`` cycles after the AR handshake, and the next AR is accepted after
+the R handshake. Each ready is high whenever its channel is idle and neither reset keeps it low.
+``axi_rdata``, ``axi_rresp`` and ``axi_bresp`` hold their values when their valid is low, and are 0 after a
+register reset.
 
 Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored. A write takes effect only for
 bytes whose ``axi_wstrb`` bit is set.
