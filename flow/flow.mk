@@ -57,8 +57,8 @@ $(FLOW_BUILD)/$(1).sum: $(FLOW_BUILD)/$(2).odb $(FLOW_SCRIPTS)/$(3).tcl $(4) FOR
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sum
 	$(STAGE_ENV) STAGE_INPUT=$(FLOW_BUILD)/$(2).odb STAGE_OUTPUT=$$@ \
-		openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_BUILD)/$(1).log \
-		$(FLOW_SCRIPTS)/$(3).tcl > /dev/null || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }
+		openroad -no_init -no_splash -exit -threads $(THREADS) \
+		$(FLOW_SCRIPTS)/$(3).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }
 endef
 
 LIBRARY_INPUTS := $(FLOW_SCRIPTS)/libraries.tcl constraints/func.sdc constraints/masirah_ere.tcl
@@ -75,8 +75,9 @@ $(eval $(call stage,3_4_place,3_3_repair_design,detail_place,))
 # PIN ORDER
 # The committed order is rewritten by 'make pin-order'. A trial build at another bank count
 # writes its own into its build folder.
+RTL_BANKS := $(shell sed -n 's/.*parameter int NUM_DATA_BANKS *= *\([0-9]*\).*/\1/p' rtl/masirah_ere.sv)
 pin-order:
-	python3 flow/make_pin_order.py --banks $(or $(NUM_DATA_BANKS),8) --output $(PIN_ORDER)
+	python3 flow/make_pin_order.py --banks $(or $(NUM_DATA_BANKS),$(RTL_BANKS)) --output $(PIN_ORDER)
 
 $(FLOW_BUILD)/masirah_ere.pins: flow/make_pin_order.py
 	python3 flow/make_pin_order.py --banks $(NUM_DATA_BANKS) --output $@
@@ -85,8 +86,8 @@ $(FLOW_BUILD)/masirah_ere.pins: flow/make_pin_order.py
 $(FLOW_BUILD)/reports/place_timing.rpt: $(FLOW_BUILD)/3_4_place.odb $(FLOW_SCRIPTS)/report_place.tcl $(LIBRARY_INPUTS)
 	@mkdir -p $(@D)
 	$(STAGE_ENV) STAGE_INPUT=$< REPORT=$@ \
-		openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_BUILD)/report_place.log \
-		$(FLOW_SCRIPTS)/report_place.tcl > /dev/null || { tail -20 $(FLOW_BUILD)/report_place.log; exit 1; }
+		openroad -no_init -no_splash -exit -threads $(THREADS) \
+		$(FLOW_SCRIPTS)/report_place.tcl > $(FLOW_BUILD)/report_place.log 2>&1 || { tail -20 $(FLOW_BUILD)/report_place.log; exit 1; }
 	@grep -A4 "^worst setup" $@
 
 PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
@@ -95,7 +96,7 @@ PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201
 flow-image: $(FLOW_BUILD)/3_4_place.odb
 	@mkdir -p $(FLOW_BUILD)/reports
 	STAGE_INPUT=$< IMAGE_DEF=$(FLOW_BUILD)/reports/place.def IMAGE_DENSITY=$(FLOW_BUILD)/reports/density.csv \
-		openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_BUILD)/image.log $(FLOW_SCRIPTS)/image_data.tcl > /dev/null
+		openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW_SCRIPTS)/image_data.tcl > $(FLOW_BUILD)/image.log 2>&1
 	klayout -zz -rd layout=$(FLOW_BUILD)/reports/place.def -rd lefs="$(PLATFORM_LEFS)" \
 		-rd density=$(FLOW_BUILD)/reports/density.csv -rd image=$(FLOW_BUILD)/reports/place.png -r $(FLOW_SCRIPTS)/image.py
 
@@ -103,8 +104,8 @@ flow-image: $(FLOW_BUILD)/3_4_place.odb
 check-constraints: $(FLOW_BUILD)/3_4_place.odb
 	for mode in $(MODES); do \
 		$(STAGE_ENV) STAGE_INPUT=$< STAGE_SDC=constraints/$$mode.sdc \
-			openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_BUILD)/check_$$mode.log \
-			$(FLOW_SCRIPTS)/check_constraints.tcl > /dev/null || { tail -20 $(FLOW_BUILD)/check_$$mode.log; exit 1; }; \
+			openroad -no_init -no_splash -exit -threads $(THREADS) \
+			$(FLOW_SCRIPTS)/check_constraints.tcl > $(FLOW_BUILD)/check_$$mode.log 2>&1 || { tail -20 $(FLOW_BUILD)/check_$$mode.log; exit 1; }; \
 	done
 
 check-floorplan: $(FLOW_BUILD)/3_4_place.odb
@@ -116,20 +117,25 @@ check-early: $(FLOW_BUILD)/3_4_place.odb
 # CHECKS ON BAD INPUTS
 # Each check must reject a broken input: constraints that name a missing port or leave registers
 # unclocked, and a copy of the placed database with one macro flipped and off the grid.
+# A rejection counts only with the message of its cause, since a crash is no catch.
+FLOW_FAULTS := constraints_unmatched:matches_nothing constraints_unclocked:check_setup_finds_problems
 check-flow-faults: $(FLOW_BUILD)/3_4_place.odb
-	for case in constraints_unmatched constraints_unclocked; do \
+	for fault in $(FLOW_FAULTS); do \
+		case=$${fault%%:*}; message=$$(echo $${fault#*:} | tr _ ' '); \
 		if $(STAGE_ENV) STAGE_INPUT=$< STAGE_SDC=tests/cases/$$case.sdc \
-			openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_BUILD)/fault_$$case.log \
-			$(FLOW_SCRIPTS)/check_constraints.tcl > /dev/null; then \
+			openroad -no_init -no_splash -exit -threads $(THREADS) \
+			$(FLOW_SCRIPTS)/check_constraints.tcl > $(FLOW_BUILD)/fault_$$case.log 2>&1; then \
 			echo "check_constraints.tcl accepted tests/cases/$$case.sdc"; exit 1; \
 		fi; \
+		grep "$$message" $(FLOW_BUILD)/fault_$$case.log || { echo "tests/cases/$$case.sdc failed for another cause"; exit 1; }; \
 	done
 	STAGE_INPUT=$< STAGE_OUTPUT=$(FLOW_BUILD)/damaged.odb \
-		openroad -no_init -no_splash -exit -threads $(THREADS) -log $(FLOW_BUILD)/damaged.log \
-		$(FLOW_SCRIPTS)/damage_floorplan.tcl > /dev/null
+		openroad -no_init -no_splash -exit -threads $(THREADS) \
+		$(FLOW_SCRIPTS)/damage_floorplan.tcl > $(FLOW_BUILD)/damaged.log 2>&1
 	if openroad -no_init -no_splash -exit -threads $(THREADS) -python scripts/check_floorplan.py \
 		$(FLOW_BUILD)/damaged.odb flow/config.mk $(PIN_ORDER) > $(FLOW_BUILD)/damaged_check.log 2>&1; then \
 		echo "check_floorplan.py accepted the damaged database"; exit 1; \
 	fi
-	grep "^FAIL" $(FLOW_BUILD)/damaged_check.log
+	grep "off the placement grid" $(FLOW_BUILD)/damaged_check.log
+	grep "expected MY and R0" $(FLOW_BUILD)/damaged_check.log
 	@echo "every check rejected its bad input"
