@@ -17,6 +17,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", default="4")
     parser.add_argument("--spef", default="")
+    parser.add_argument("--require-tree", default="0")
     parser.add_argument("mode_sdc", nargs="+", help="MODE=SDC")
     arguments = parser.parse_args()
     os.makedirs(arguments.build, exist_ok=True)
@@ -62,6 +63,8 @@ def main():
         if offset > worst:
             worst, worst_at = offset, f"{values['at']} ({mode}, {corner})"
 
+    if ideal and arguments.require_tree == "1":
+        fail(KEY, f"{ideal} of {len(rows)} mode, corner and clock cases have ideal clocks, and a built tree is required")
     if ideal == len(rows):
         finish(KEY, True, f"ideal clocks in all {len(rows)} mode, corner and clock cases: no tree yet, so no skew or insertion delay to judge")
     figure = f"worst port register {worst:.1f} ps from its clock's mean, limit {LIMIT_PS:.0f} ps"

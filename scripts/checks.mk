@@ -2,13 +2,16 @@ SHELL := /bin/bash
 
 # INPUTS
 # The checks read the placed database until the flow writes a final one; make signoff sets
-# CHECK_ODB and CHECK_NETLIST to the final database and netlist.
+# CHECK_ODB and CHECK_NETLIST to the final database and netlist, and CHECK_REQUIRE_TREE to 1, so
+# that ideal clocks fail the port skew check there.
 CHECK_BUILD ?= build/checks
 CHECK_ODB ?= build/flow-N10/3_4_place.odb
 CHECK_FLOORPLAN_ODB ?= $(dir $(CHECK_ODB))2_2_floorplan.odb
 CHECK_FLOORPLAN_SCRIPT ?= flow/scripts/floorplan.tcl
 CHECK_NETLIST ?= $(CHECK_BUILD)/netlist.v
 CHECK_SPEF ?=
+CHECK_REQUIRE_TREE ?= 0
+CHECK_BIST_RESULT ?= $(CHECK_BUILD)/bist_simulation_result.log
 CHECK_THREADS ?= 4
 CHECK_SUMMARY ?= $(CHECK_BUILD)/summary.txt
 CHECK_WORK ?= $(CHECK_BUILD)/work
@@ -58,10 +61,10 @@ check-macro-observe: $(CHECK_NETLIST) $(CHECK_MODELS)
 	$(call run_check,macro_observe,python3 scripts/check_macro_observe.py --netlist $(CHECK_NETLIST) \
 		--cells $(CHECK_MODELS) --macro-model $(MACRO_MODEL))
 
-# The log of the bench's BIST runs is kept as the BIST simulation result.
+# The log of the bench's BIST runs is kept as the BIST simulation result, CHECK_BIST_RESULT.
 check-bist-netlist: $(CHECK_NETLIST) $(CHECK_MODELS)
 	$(call run_check,bist_netlist,python3 scripts/check_bist_netlist.py --netlist $(CHECK_NETLIST) --cells $(CHECK_MODELS) \
-		--macro-model $(MACRO_MODEL) --build $(CHECK_WORK)/bist_netlist --result $(CHECK_WORK)/bist_simulation_result.log \
+		--macro-model $(MACRO_MODEL) --build $(CHECK_WORK)/bist_netlist --result $(CHECK_BIST_RESULT) \
 		--threads $(CHECK_THREADS))
 
 # CHECKS ON THE DATABASE
@@ -73,7 +76,7 @@ check-memory-margin: $(CHECK_ODB)
 
 check-port-skew: $(CHECK_ODB)
 	$(call run_check,port_skew,python3 scripts/check_port_skew.py --odb $(CHECK_ODB) --spef "$(CHECK_SPEF)" \
-		--build $(CHECK_WORK)/port_skew --threads $(CHECK_THREADS) \
+		--build $(CHECK_WORK)/port_skew --threads $(CHECK_THREADS) --require-tree $(CHECK_REQUIRE_TREE) \
 		func=constraints/func.sdc bist=constraints/bist.sdc shift=constraints/shift.sdc)
 
 check-slvt: $(CHECK_ODB)
@@ -88,7 +91,7 @@ check-utilization: $(CHECK_ODB) $(CHECK_FLOORPLAN_ODB) $(CHECK_FLOORPLAN_SCRIPT)
 # verdicts go to a summary of their own.
 FAULTS := $(CHECK_BUILD)/faults
 FAULT_RUN = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_WORK=$(FAULTS)/$(1) \
-	CHECK_SUMMARY=$(FAULTS)/summary.txt CHECK_FAULT_RUN=1
+	CHECK_SUMMARY=$(FAULTS)/summary.txt CHECK_BIST_RESULT=$(FAULTS)/bist_simulation_result.log CHECK_FAULT_RUN=1
 
 # A run on a damaged input must not find a rule that remakes that input from itself.
 ifndef CHECK_FAULT_RUN
