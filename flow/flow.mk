@@ -118,10 +118,10 @@ check-early: $(FLOW_BUILD)/3_4_place.odb
 # Each check must reject a broken input: constraints that name a missing port or leave registers
 # unclocked, and a copy of the placed database with one macro flipped and off the grid.
 # A rejection counts only with the message of its cause, since a crash is no catch.
-FLOW_FAULTS := constraints_unmatched:matches_nothing constraints_unclocked:check_setup_finds_problems
+FLOW_FAULTS := constraints_unmatched:matches+nothing constraints_unclocked:check_setup+finds+problems
 check-flow-faults: $(FLOW_BUILD)/3_4_place.odb
 	for fault in $(FLOW_FAULTS); do \
-		case=$${fault%%:*}; message=$$(echo $${fault#*:} | tr _ ' '); \
+		case=$${fault%%:*}; message=$$(echo $${fault#*:} | tr + ' '); \
 		if $(STAGE_ENV) STAGE_INPUT=$< STAGE_SDC=tests/cases/$$case.sdc \
 			openroad -no_init -no_splash -exit -threads $(THREADS) \
 			$(FLOW_SCRIPTS)/check_constraints.tcl > $(FLOW_BUILD)/fault_$$case.log 2>&1; then \
