@@ -6,17 +6,17 @@ THREADS ?= 8
 
 include flow/flow.mk
 
-.PHONY: ci check-function check-early check-floorplan test-model signoff clean
+.PHONY: ci check-function test-model clean
 
 # FUNCTION
 check-function:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-function
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
 
 test-model:
 	python3 -m pytest -q tests
 
 # CI
-ci: test-model check-function place check-early check-floorplan
+ci: test-model check-function flow-ci
 
 clean:
 	rm -rf build/*
