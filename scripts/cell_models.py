@@ -1,4 +1,3 @@
-"""Simulation models for every cell master of a netlist, made from the platform's Liberty."""
 import argparse
 import glob
 import gzip

@@ -1,4 +1,3 @@
-"""The bench's BIST runs on the netlist, built with Verilator, with cells from Liberty and the macro model."""
 import argparse
 import json
 import os

@@ -1,4 +1,3 @@
-"""Four-state simulation in Icarus: no control output of the netlist is unknown after reset."""
 import argparse
 import os
 import re

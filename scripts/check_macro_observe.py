@@ -1,4 +1,3 @@
-"""Every macro input net reaches an observation scan flop of its own macro through XOR logic alone."""
 import argparse
 import re
 

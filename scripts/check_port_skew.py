@@ -1,4 +1,3 @@
-"""Clock arrival at port registers against the mean of their clock, at every corner and mode."""
 import argparse
 import os
 import re

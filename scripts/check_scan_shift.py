@@ -1,4 +1,3 @@
-"""Scan shift through every chain of the netlist, against the chains traced from the same netlist."""
 import argparse
 import os
 import re

@@ -1,4 +1,3 @@
-"""Command runner and verdict line shared by the project's own checks."""
 import re
 import subprocess
 import sys

@@ -1,4 +1,3 @@
-"""Reader for the flat structural Verilog that OpenROAD writes, with pin directions from cell models."""
 import re
 
 PORT_DECLARATION = re.compile(r"^\s*(input|output)\s+(?:logic\s+|wire\s+|reg\s+)?(?:\[(\d+):(\d+)\]\s*)?([A-Za-z_]\w*)", re.M)
@@ -76,13 +75,8 @@ class Netlist:
             raise NetlistError(f"{path} holds {len(modules)} modules, expected one flat module")
         self.top = modules[0]
         body = text[text.index(";") + 1:text.rindex("endmodule")]
-        statements = []
-        current = []
-        # Escaped names may hold semicolons only in theory; the writer never emits them.
-        for piece in body.split(";"):
-            statements.append(piece.strip())
         assigns = []
-        for statement in statements:
+        for statement in (piece.strip() for piece in body.split(";")):
             if not statement:
                 continue
             word = statement.split(None, 1)[0]

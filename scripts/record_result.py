@@ -1,4 +1,3 @@
-"""Records a check's verdict line in the summary, and fails where the check failed or left no verdict."""
 import re
 import sys
 

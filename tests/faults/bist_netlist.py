@@ -1,8 +1,8 @@
-"""The fail flag of bank 3's high macro can no longer be set, so a fault there goes unreported."""
 import sys
 
 from edit_netlist import first_instance, reconnect
 
+# The fail flag of bank 3's high macro can no longer be set, so a fault there goes unreported.
 source, damaged = sys.argv[1:]
 text = open(source).read()
 victim = first_instance(text, r"gen_bank\[3\]\.u_bank\.bist_fail\[1\]", r"SDFH\w+")

@@ -1,4 +1,3 @@
-"""Text edits of one instance in a flat netlist, for the damaged copies that the checks must reject."""
 import re
 import sys
 

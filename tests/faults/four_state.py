@@ -1,8 +1,8 @@
-"""The register behind axi_bvalid loses its reset and loads its own inverted output, so it stays unknown."""
 import sys
 
 from edit_netlist import connection, first_instance, reconnect
 
+# The register behind axi_bvalid loses its reset and loads its own inverted output, so it stays unknown.
 source, damaged = sys.argv[1:]
 text = open(source).read()
 victim = first_instance(text, r"bvalid", r"SDFH\w+")

@@ -1,9 +1,9 @@
-"""A buffer added between a macro input pin and the net that its observation tap hangs on."""
 import re
 import sys
 
 from edit_netlist import add_before_end, statement
 
+# A buffer added between a macro input pin and the net that its observation tap hangs on.
 source, damaged = sys.argv[1:]
 text = open(source).read()
 
