@@ -26,7 +26,17 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      -
      -
      - First synthesis and the bank count
-   * - N = 8, chains in strips
+   * - N = 10, chains in strips
+     - 86fbfe5
+     - detailed placement
+     - -900.5
+     - -27,727.8
+     - not run
+     - not run
+     - not run
+     -
+     - First placement
+   * - N = 8, loop chains, no setup repair
      - 05e9272
      - detailed placement
      - -91.1
