@@ -22,7 +22,7 @@ R11 and R12. Every fix below is in the plan and the interface specification, and
      - serious
      - A packet's last cell that leaves a partial beat is held for one cycle, then shares the next head's
        beat or leaves alone.
-     - bench run ``test=packing``: shared beats, positions, 65 beats per 32 packets
+     - bench run ``test=packing_latency``: shared beats, positions, 65 beats per 32 packets
    * - R2
      - No latency margin
      - A request raised in the ready-low cycle needed 9 cycles with 8 register stages, and any added stage
@@ -30,21 +30,21 @@ R11 and R12. Every fix below is in the plan and the interface specification, and
      - serious
      - Half sums folded into the port sums and the packer into the egress register, so 6 stages. Worst case
        8 of 9.
-     - bench runs ``test=latency`` and ``test=workload``, figure ``first_beat_latency_cycles``
+     - bench runs ``test=packing_latency`` and ``test=workload``, figure ``first_beat_latency_cycles``
    * - R3
      - Ready accepts during reset
      - The synchronized reset asserts after an edge, but the ready register loaded at that edge is still
        high, so a handshake at the next edge is taken and dropped by the reset.
      - serious
      - Each ready output is its register ANDed with the inverse of the synchronized reset.
-     - bench run ``test=resets``
+     - bench runs ``test=core_reset``, ``test=axi_reset`` and ``test=both_resets``
    * - R4
      - Macro inputs not observable in scan
      - A stuck-at fault on a macro input net beyond its driving flop reaches no scan flop, because the macro
        is a black box to test.
      - serious
      - XOR trees fold each macro's 138 inputs into eight observation flops beside it.
-     - own trace of every macro input to an observation flop on the final netlist, scan shift simulation
+     - own checks ``check-macro-observe`` and ``check-scan-shift`` on the final netlist
    * - R5
      - Clock periods not exactly 2:1
      - 833.3 and 1666.7 ps have no common period in OpenSTA, which pairs edges 0.1 ps apart.
@@ -57,14 +57,14 @@ R11 and R12. Every fix below is in the plan and the interface specification, and
        600 um against a 515 um core.
      - serious
      - The floorplan is drawn per bank and the outline comes from the first synthesis at the chosen N.
-     - run record of the first synthesis
+     - run record "First synthesis and the bank count"
    * - R7
      - Broadcast longer than budgeted
      - Address and enable pins sit at the north end of the macro, so the path from the south centre to the
        command registers is about 300 to 315 um at N = 8.
      - minor
      - Command registers at the north end of each channel, path read first in placed timing.
-     - placed-timing run record
+     - run record "First placement"
    * - R8
      - Stripe pins too dense over one channel
      - 256 pins over a 16 um channel need a 0.0625 um pitch.
@@ -84,7 +84,7 @@ R11 and R12. Every fix below is in the plan and the interface specification, and
        channel.
      - minor
      - Half-sum registers removed. Only the port sums and the parity write data stay at the centre.
-     - placement density map in the placed-timing run record
+     - placement density map in the run record "First placement"
    * - R11
      - AXI accepts a BIST start while the core is in reset
      - ``rst_n`` held low, ``axi_rst_n`` released, ``bist_mode`` = 1. The AXI readies follow only their own
@@ -93,7 +93,7 @@ R11 and R12. Every fix below is in the plan and the interface specification, and
      - serious
      - The AXI readies also follow the core reset through a register on ``axi_clk``, and the core logic is
        cleared two edges after its synchronizer, so no AXI transfer is accepted while the core is in reset.
-     - bench run ``test=resets``
+     - bench run ``test=both_resets``
    * - R12
      - Stripe and read ports accept transfers in BIST mode
      - With ``bist_mode`` = 1 and the core out of reset, the readies kept following the slot counter. An
@@ -101,4 +101,4 @@ R11 and R12. Every fix below is in the plan and the interface specification, and
      - serious
      - ``wr_ready`` and ``rdP_ready`` are low while ``bist_mode`` is high, and ``bist_mode`` changes only in
        reset.
-     - bench run ``test=bist``
+     - bench runs ``test=both_resets`` and ``test=bist``
