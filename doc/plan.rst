@@ -17,8 +17,9 @@ cell, the high macro bits 255:128. A bank holds 256 cells, and a stripe is one r
 parity bank's row is the XOR of the data banks' rows. With N data banks there are 2(N + 1) macros.
 
 We chose N by the customer's sizing rule: the value from 6 to 10 whose logic cell count before scan lies
-nearest 50,000 at the first synthesis. The counts and the choice are in the run record of the first
-synthesis.
+nearest 50,000 at the first synthesis. Each bank costs about 3,000 logic cells, and N = 10 came to 45,193
+against 39,154 at 8 and 32,144 at 6, so N = 10 with 22 macros. The counts are in the run record "First
+synthesis and the bank count".
 
 Pipeline
 --------
@@ -111,16 +112,34 @@ Sizes
      - 51.44 um
      - two macros (33.44 um), a 16 um channel, a 2 um gap
    * - core length
-     - 32 + 51.44 (N + 1) um
+     - 32 + 51.44 (N + 1) = 597.9 um at N = 10
      - west region and banks
+   * - macro area
+     - 22 x 1,404.5 = 30,899 um2
+     - 2(N + 1) macros
+   * - cell area after scan
+     - 7,383 um2
+     - first placement at N = 10
    * - core height
-     - (macro area + cell area after scan) / 0.48 / core length
+     - (30,899 + 7,383) / 0.48 / 597.9 = 133.4 um, 133.92 um on the row grid
      - starting utilization of 48%
-   * - macro row placement
-     - 84 um tall, about 30 um south band, 15 um north band
-     - chain and broadcast wiring in the bands
+   * - die
+     - 602.208 x 138.240 um
+     - core plus a 2.16 um margin
+   * - bands
+     - 34.56 um south of the macro row, 15.36 um north of it
+     - chain and packer logic to the south, stripe pins and command registers to the north
 
 The outline is fixed at RTL freeze from these rules and never grows afterwards.
+
+Stage distances
+^^^^^^^^^^^^^^^
+
+The longest wires are the broadcast from the request registers at the south centre to the command registers
+at the north end of the outer channels (about 300 um along the strip and 115 um up, so about 415 um of
+route at N = 10), and the read chains from the outer capture registers to the port sums at the centre
+(about 260 um). At the first placement the broadcast kept 91 ps of slack and the chain missed by 3 ps, so
+the spare latency edge is not spent yet.
 
 Clocks and modes
 ----------------
