@@ -2,6 +2,41 @@ set_thread_count $::env(THREADS)
 read_db $::env(STAGE_INPUT)
 
 set block [ord::get_db_block]
+
+# A net left without loads is removed with the buffers, inverters and ties that drove only it.
+proc remove_unloaded {net} {
+    set loads [llength [$net getBTerms]]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads > 0} {
+        return
+    }
+    foreach inst $drivers {
+        if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} {
+            return
+        }
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            set input [$iterm getNet]
+            if {[$iterm isInputSignal] && $input ne "NULL" && ![$input isSpecial]} {
+                lappend inputs $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            remove_unloaded $input
+        }
+    }
+}
 set db [ord::get_db]
 set chains 24
 
@@ -130,10 +165,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous_clock [[$inst findITerm CLK] getNet]
     }
 
-    # Last scan output to the scan output port through a buffer of its own.
+    # Last scan output to the scan output port through a buffer of its own. The port's old net keeps
+    # the buffers that carried the tie-off, and they would drive the port's name a second time in the
+    # written netlist, so they go with it.
     set out_term [$block findBTerm "scan_out\[$chain\]"]
-    if {[$out_term getNet] ne "NULL"} {
+    set old_net [$out_term getNet]
+    if {$old_net ne "NULL"} {
         $out_term disconnect
+        remove_unloaded $old_net
     }
     set out_net [odb::dbNet_create $block "scan_out_$chain"]
     $out_term connect $out_net
