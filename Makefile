@@ -5,6 +5,7 @@ CONFIG := signoff/masirah_ere.toml
 THREADS ?= 8
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: ci check-function test-model clean
 

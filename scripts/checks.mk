@@ -5,7 +5,7 @@ SHELL := /bin/bash
 # CHECK_ODB and CHECK_NETLIST to the final database and netlist, and CHECK_REQUIRE_TREE to 1, so
 # that ideal clocks fail the port skew check there.
 CHECK_BUILD ?= build/checks
-CHECK_ODB ?= build/flow-N10/3_4_place.odb
+CHECK_ODB ?= build/flow/3_4_place.odb
 CHECK_FLOORPLAN_ODB ?= $(dir $(CHECK_ODB))2_2_floorplan.odb
 CHECK_FLOORPLAN_SCRIPT ?= flow/scripts/floorplan.tcl
 CHECK_NETLIST ?= $(CHECK_BUILD)/netlist.v
