@@ -1,0 +1,75 @@
+Masirah-ERE verification
+========================
+
+The testbench ``masirah_ere_tb`` is written from the interface specification. It keeps its own cycle model of
+the block and compares every output in every cycle, valid or not: the readies, the egress buses including
+the rule that they hold while idle, ``bist_done`` and ``bist_fail``, and all AXI4-Lite outputs. Inputs carry
+random values whenever their valid is low. Rows not written since reset are left out of the data compare,
+so the same runs pass on netlists that start from random memory. ``model/ere_model.py`` is a Python model
+of the same rules, with its own tests in ``tests/test_model.py``.
+
+Runs
+----
+
+``signoff`` runs the bench once for each entry below, with the ``clk`` period appended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+   * - ``test=workload``
+     - both ports valid every cycle and a stripe every frame, first with every request pair on one bank,
+       then mixed. Prints ``cell_reads_per_cycle`` over whole frames and gives the activity for power.
+   * - ``test=packing_latency``
+     - back-to-back 65-byte packets (65 beats and 31 shared beats per 32 packets), tails that leave alone,
+       every tail length, requests raised in every slot. Prints ``first_beat_latency_cycles``.
+   * - ``test=visibility``
+     - reads at H = A, A+2 and A+3 of a row being written, direct and rebuilt, both ports on one bank and
+       one address, the out-of-range bank field
+   * - ``test=core_reset``
+     - core reset alone in mid-traffic in every slot, at 4 cycles and longer, handshakes offered in every
+       cycle around it, transfers taken exactly at R0+4, AXI traffic going on through it
+   * - ``test=axi_reset``
+     - register reset alone with the core busy and AXI transfers offered every cycle, a BIST run that goes
+       on through it
+   * - ``test=both_resets``
+     - both resets together and apart, each in every ``clk`` cycle of an AXI transfer, a ``START`` write
+       while the core is in reset (review finding R11) and ports closed in BIST mode (R12)
+   * - ``test=bist``
+     - starts ignored outside BIST mode or during a run, a level held through reset, a write without its
+       byte strobe, back-to-back ``START`` writes, clean results, every row zero afterwards
+   * - ``test=bist_fault`` (three entries)
+     - one stuck bit in one macro, one stuck bit in every macro at two rows, so that the first failing row
+       is told from the last, and the complementary rows and values for every address bit
+   * - ``test=axi``
+     - register map, address bits 1:0, ``SLVERR``, writes to read-only registers, AW and W in either
+       order, held responses
+   * - ``test=illegal``
+     - illegal packet shapes: byte order kept, no beat lost, no hang, normal again once the residue empties,
+       and a short cell without ``eop`` before an idle cycle at every residue length on both ports
+
+Coverage and mutants
+--------------------
+
+Line and branch coverage of the RTL over all runs is 100%. Of the 50 mutants that ``signoff`` draws by
+default, 48 are caught. Two survive, and no legal input can show either of them at an output:
+
+* The parity register's clock-gate enable forced high (``ere_parity``). The register feeds only the parity
+  bank's write data. It loads the same XOR at A+1 with or without the fault, because the data banks'
+  write-data registers change only at a stripe's acceptance or during BIST, and BIST never overlaps a stripe
+  in flight. The extra loads change only the macro's write-data pins while it does not write.
+* The reset of the alignment stage's valid register lost (``ere_align``). The register then stays high for
+  one cycle after the core's state is cleared, but the packer is itself in reset at the next edge when
+  ``rst_n`` is low for two cycles or more, and the minimum is four.
+
+A mutant that forces the residue load of one packer byte lane was caught only on port 1 at first, since
+legal traffic cannot reach that lane's case. The illegal-shape run now reaches it on both ports.
+
+Checks on netlists
+------------------
+
+``signoff`` runs every bench run on the synthesized and the final netlist. The project's own checks in
+``scripts/`` add what it does not measure: a scan shift through every chain, a four-state reset simulation
+in Icarus, the BIST runs on the final netlist (kept as the BIST simulation result), and the trace of every
+macro input to an observation flop.
