@@ -1,0 +1,360 @@
+set_thread_count $::env(THREADS)
+read_db $::env(STAGE_INPUT)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set tap_master [$db findMaster BUFx12_ASAP7_75t_L]
+
+proc um {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+# A clock buffer of the trunk, placed at x, y (um) and driven by input_net. Returns its output net.
+proc clock_buffer {name master x y input_net} {
+    set inst [odb::dbInst_create $::block $master $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm Y] connect $output
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+    lappend ::trunk_cells $inst
+    return $output
+}
+
+# BANK COLUMNS
+# One tap for the west region and one for each bank channel, found from the macros by name.
+set macro_top 0
+set macro_bottom [$core yMax]
+set channels {}
+foreach inst [$block getInsts] {
+    if {![regexp {gen_bank\\?\[(\d+)\\?\]\.u_bank\.u_ram_(lo|hi)\.u_macro$} [$inst getName] -> bank half]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict set channels $bank $half $box
+    set macro_top [expr {max($macro_top, [$box yMax])}]
+    set macro_bottom [expr {min($macro_bottom, [$box yMin])}]
+}
+set west_end [$core xMax]
+set taps {}
+dict for {bank halves} $channels {
+    set west_macro [dict get $halves lo]
+    set east_macro [dict get $halves hi]
+    set west_end [expr {min($west_end, [$west_macro xMin])}]
+    dict set taps bank$bank [expr {([$west_macro xMax] + [$east_macro xMin]) / 2.0 / $dbu}]
+}
+dict set taps west [expr {([$core xMin] + $west_end) / 2.0 / $dbu}]
+set tap_order [lsort -real -stride 2 -index 1 $taps]
+puts "clock tree: [dict size $taps] taps"
+
+proc nearest_tap {x} {
+    set best ""
+    foreach {tap tap_x} $::tap_order {
+        if {$best eq "" || abs($tap_x - $x) < $best_distance} {
+            set best $tap
+            set best_distance [expr {abs($tap_x - $x)}]
+        }
+    }
+    return $best
+}
+
+# CLOCK SINKS
+# The loads of clk are split by column into free registers, clock gates and macros. The macros are
+# taken off the net here and hang on a buffer of their own, so that the tree builder does not put
+# them on a macro tree of its own.
+set clock_net [$block findNet clk]
+set registers {}
+set gates {}
+set macros {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set tap [nearest_tap [expr {($x + [$master getWidth] / 2.0) / $dbu}]]
+    if {[$master isBlock]} {
+        dict lappend macros $tap $iterm
+    } elseif {[string match ICG* [$master getName]]} {
+        dict lappend gates $tap $iterm
+    } elseif {[regexp {^(SDFH|DFFH|DHL|DLL)} [$master getName]]} {
+        dict lappend registers $tap $iterm
+    } else {
+        error "clock tree: [$inst getName] ([$master getName]) on clk is no register, gate or macro"
+    }
+}
+foreach {tap tap_x} $tap_order {
+    if {![dict exists $registers $tap]} {
+        error "clock tree: no register near tap $tap"
+    }
+}
+
+# TRUNK
+# The root sits over the clk pin at the south centre, and the trunk runs east and west through the
+# south band. Each node splits its taps in two halves by count until three or fewer are left, so
+# every column sits the same number of buffers from the root. Segments longer than 80 um get a
+# repeater.
+set trunk_cells {}
+set trunk_y [expr {([$core yMin] + $macro_bottom) / 2.0 / $dbu}]
+set column_y [expr {($macro_bottom + $macro_top) / 2.0 / $dbu}]
+set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
+set root_x [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2.0 / $dbu}]
+set root_y [expr {[$core yMin] / double($dbu) + 2.0}]
+set max_segment 80.0
+
+set root_input [odb::dbNet_create $block clock_trunk_in]
+foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+}
+set root_buffer [odb::dbInst_create $block $trunk_master clock_trunk_root]
+[$root_buffer findITerm A] connect $clock_net
+[$root_buffer findITerm Y] connect $root_input
+$root_buffer setLocation [um $root_x] [um $root_y]
+$root_buffer setPlacementStatus PLACED
+lappend trunk_cells $root_buffer
+$root_input setSigType CLOCK
+
+proc segment {name from_x to_x y input_net} {
+    set count [expr {int(ceil(abs($to_x - $from_x) / $::max_segment)) - 1}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set x [expr {$from_x + ($to_x - $from_x) * $index / ($count + 1)}]
+        set input_net [clock_buffer ${name}_repeater$index $::trunk_master $x $y $input_net]
+    }
+    return $input_net
+}
+
+set column_nets {}
+proc trunk_node {name taps parent_x input_net} {
+    set xs {}
+    foreach {tap x} $taps {
+        lappend xs $x
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set input_net [segment $name $parent_x $x $::trunk_y $input_net]
+    set output [clock_buffer $name $::trunk_master $x $::trunk_y $input_net]
+    set count [expr {[llength $taps] / 2}]
+    if {$count <= 3} {
+        foreach {tap tap_x} $taps {
+            set y [expr {$tap eq "west" ? ($::trunk_y + $::column_y) / 2.0 : $::column_y}]
+            dict set ::column_nets $tap [clock_buffer clock_column_$tap $::trunk_master $tap_x $y $output]
+        }
+        return
+    }
+    set half [expr {($count + 1) / 2 * 2}]
+    trunk_node ${name}_w [lrange $taps 0 [expr {$half - 1}]] $x $output
+    trunk_node ${name}_e [lrange $taps $half end] $x $output
+}
+set half [expr {([dict size $taps] + 1) / 2 * 2}]
+trunk_node clock_trunk_w [lrange $tap_order 0 [expr {$half - 1}]] $root_x $root_input
+trunk_node clock_trunk_e [lrange $tap_order $half end] $root_x $root_input
+
+# TAPS, GATES AND MACROS
+# In each column the trunk drives a tap buffer for the free registers, the clock gates and a macro
+# buffer side by side, so the gated registers sit no deeper than the free ones.
+set tree_nets {}
+foreach {tap tap_x} $tap_order {
+    set column_net [dict get $column_nets $tap]
+    set sum_x 0.0
+    set sum_y 0.0
+    set sinks [dict get $registers $tap]
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set tap_net [clock_buffer clock_tap_$tap $tap_master \
+        [expr {$sum_x / [llength $sinks] / $dbu}] [expr {$sum_y / [llength $sinks] / $dbu}] $column_net]
+    foreach iterm $sinks {
+        $iterm connect $tap_net
+    }
+    lappend tree_nets [$tap_net getName]
+
+    if {[dict exists $gates $tap]} {
+        foreach iterm [dict get $gates $tap] {
+            $iterm connect $column_net
+            lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+        }
+    }
+
+    # Macro clock pins are at the north end of the channel, on the facing macro edges.
+    if {[dict exists $macros $tap]} {
+        set macro_net [clock_buffer clock_macro_$tap $tap_master $tap_x [expr {$macro_top / double($dbu) - 1.0}] $column_net]
+        foreach iterm [dict get $macros $tap] {
+            $iterm connect $macro_net
+        }
+    }
+}
+lappend tree_nets axi_clk
+puts "clock tree: [llength $trunk_cells] trunk, tap and macro buffers"
+
+# TIMING SETUP
+source $::env(FLOW_SCRIPTS)/corner_libraries.tcl
+read_sdc $::env(STAGE_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The platform's clock wire estimate is 51 ohm/um, well above M5, which the tree is routed on.
+set_wire_rc -clock -layer M5
+
+# BALANCING
+# Each leaf is a tap or a gated net. A leaf whose mean register arrival lies more than 10 ps before
+# the latest is delayed by buffers at its entry, as many as the gap needs. The axi_clk tree then follows the
+# clk arrival in the west column, and each macro pair is held about 60 ps ahead of the registers.
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+proc loads {net} {
+    return [get_pins -of_objects $net -filter "direction == input"]
+}
+
+proc pin_named {cell name} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq $name} {
+            return $pin
+        }
+    }
+    error "clock tree: no pin $name on [get_full_name $cell]"
+}
+
+# Each BUFx2 adds about 20 ps at the slow corner, and a late leaf gets as many as its gap needs.
+set delays 0
+set step 20.0
+proc delay_entry {entry gap} {
+    set count [expr {int(round($gap / $::step))}]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $entry]]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        incr ::delays
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $entry \
+            -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+            -buffer_name clock_delay_$::delays -net_name clock_delay_$::delays
+    }
+    return $count
+}
+
+set leaves {}
+foreach {tap tap_x} $tap_order {
+    set cell [get_cells clock_tap_$tap]
+    dict set leaves tap_$tap [list [pin_named $cell A] [loads [get_nets clock_tap_${tap}_net]]]
+}
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+    set gated [get_nets -of_objects [pin_named $cell GCLK]]
+    dict set leaves [get_full_name $cell] [list [pin_named $cell CLK] [loads $gated]]
+}
+# TREE BELOW THE TAPS
+# The trunk is built above. Listing the tap nets, the gated nets and axi_clk keeps the tree builder
+# from buffering the trunk again.
+clock_tree_synthesis -clk_nets [join $tree_nets " "] \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -sink_clustering_enable \
+    -balance_levels \
+    -repair_clock_nets \
+    -dont_use_dummy_load \
+    -apply_ndr none
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# Arrivals as the tree builder left them.
+dict for {leaf entry_sinks} $leaves {
+    lassign $entry_sinks entry sinks
+    set times [lmap pin $sinks {get_property $pin arrival_max_rise}]
+    puts [format "clock tree: %-60s entry %6.1f, %4d sinks %6.1f to %6.1f ps" $leaf \
+        [get_property $entry arrival_max_rise] [llength $sinks] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+set tolerance 10.0
+for {set round 1} {$round <= 4} {incr round} {
+    set means {}
+    dict for {leaf entry_sinks} $leaves {
+        dict set means $leaf [mean_arrival [lindex $entry_sinks 1]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set earliest [tcl::mathfunc::min {*}[dict values $means]]
+    puts [format "clock tree: round %d, leaf means %.1f to %.1f ps" $round $earliest $latest]
+    set delayed 0
+    dict for {leaf entry_sinks} $leaves {
+        set gap [expr {$latest - [dict get $means $leaf]}]
+        if {$gap > $tolerance} {
+            incr delayed [delay_entry [lindex $entry_sinks 0] $gap]
+        }
+    }
+    if {$delayed == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
+# axi_clk against the clk registers of the west column.
+set axi_sinks [all_registers -clock_pins -clock axi_clk]
+set west_sinks [lindex [dict get $leaves tap_west] 1]
+for {set round 1} {$round <= 3} {incr round} {
+    set gap [expr {[mean_arrival $west_sinks] - [mean_arrival $axi_sinks]}]
+    puts [format "clock tree: axi_clk %.1f ps ahead of the west clk registers" $gap]
+    if {$gap <= $tolerance} {
+        break
+    }
+    foreach entry [loads [get_nets axi_clk]] {
+        delay_entry $entry $gap
+    }
+    estimate_parasitics -placement
+}
+
+# Macro pairs 60 ps ahead of the register mean.
+set macro_lead 60.0
+set register_mean [mean_arrival [concat {*}[lmap {leaf entry_sinks} $leaves {lindex $entry_sinks 1}]]]
+for {set round 1} {$round <= 3} {incr round} {
+    set delayed 0
+    foreach {tap tap_x} $tap_order {
+        if {![dict exists $macros $tap]} {
+            continue
+        }
+        set entry [pin_named [get_cells clock_macro_$tap] A]
+        set lead [expr {$register_mean - [mean_arrival [loads [get_nets clock_macro_${tap}_net]]]}]
+        puts [format "clock tree: round %d, macros of column %s lead the registers by %.1f ps" $round $tap $lead]
+        if {$lead - $macro_lead > $tolerance} {
+            incr delayed [delay_entry $entry [expr {$lead - $macro_lead}]]
+        }
+    }
+    if {$delayed == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "clock tree: $delays delay buffers"
+detailed_placement
+
+# Trunk, taps and delay buffers stay as built.
+set_dont_touch [get_cells -quiet {clock_trunk_* clock_column_* clock_tap_* clock_macro_* clock_delay_*}]
+
+# The tree before repair is kept for reading its arrivals.
+write_db [file rootname $::env(STAGE_OUTPUT)]_tree.odb
+
+# TIMING REPAIR
+# Port budgets count from the mean arrival of the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# New cells join the supply nets.
+global_connect
+
+source $::env(FLOW_SCRIPTS)/stage_report.tcl
+write_db $::env(STAGE_OUTPUT)
