@@ -46,3 +46,69 @@ reason = "in shift the synchronizer flops are chain members, so their scan input
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the axi_clk domain into the clk domain"
+
+[power]
+# Feed points at the bump sites on the M9 straps, one bump a rail every 50 um on a checkerboard,
+# as 'make bump-sites' prints them from the routed database.
+sources.VDD = [
+    ["M9", 34.160, 19.120],
+    ["M9", 34.160, 69.120],
+    ["M9", 34.160, 119.120],
+    ["M9", 84.160, 19.120],
+    ["M9", 84.160, 69.120],
+    ["M9", 84.160, 119.120],
+    ["M9", 134.160, 19.120],
+    ["M9", 134.160, 69.120],
+    ["M9", 134.160, 119.120],
+    ["M9", 184.160, 19.120],
+    ["M9", 184.160, 69.120],
+    ["M9", 184.160, 119.120],
+    ["M9", 234.160, 19.120],
+    ["M9", 234.160, 69.120],
+    ["M9", 234.160, 119.120],
+    ["M9", 284.160, 19.120],
+    ["M9", 284.160, 69.120],
+    ["M9", 284.160, 119.120],
+    ["M9", 334.160, 19.120],
+    ["M9", 334.160, 69.120],
+    ["M9", 334.160, 119.120],
+    ["M9", 384.160, 19.120],
+    ["M9", 384.160, 69.120],
+    ["M9", 384.160, 119.120],
+    ["M9", 434.160, 19.120],
+    ["M9", 434.160, 69.120],
+    ["M9", 434.160, 119.120],
+    ["M9", 484.160, 19.120],
+    ["M9", 484.160, 69.120],
+    ["M9", 484.160, 119.120],
+    ["M9", 534.160, 19.120],
+    ["M9", 534.160, 69.120],
+    ["M9", 534.160, 119.120],
+    ["M9", 584.160, 19.120],
+    ["M9", 584.160, 69.120],
+    ["M9", 584.160, 119.120],
+]
+sources.VSS = [
+    ["M9", 57.160, 44.120],
+    ["M9", 57.160, 94.120],
+    ["M9", 107.160, 44.120],
+    ["M9", 107.160, 94.120],
+    ["M9", 157.160, 44.120],
+    ["M9", 157.160, 94.120],
+    ["M9", 207.160, 44.120],
+    ["M9", 207.160, 94.120],
+    ["M9", 257.160, 44.120],
+    ["M9", 257.160, 94.120],
+    ["M9", 307.160, 44.120],
+    ["M9", 307.160, 94.120],
+    ["M9", 357.160, 44.120],
+    ["M9", 357.160, 94.120],
+    ["M9", 407.160, 44.120],
+    ["M9", 407.160, 94.120],
+    ["M9", 457.160, 44.120],
+    ["M9", 457.160, 94.120],
+    ["M9", 507.160, 44.120],
+    ["M9", 507.160, 94.120],
+    ["M9", 557.160, 44.120],
+    ["M9", 557.160, 94.120],
+]
