@@ -19,11 +19,20 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/masirah_ere/base
 STAGE_ENV := THREADS=$(THREADS) FLOW_SCRIPTS=$(CURDIR)/$(FLOW_SCRIPTS) STAGE_SDC=constraints/func.sdc PIN_ORDER=$(PIN_ORDER)
 
-.PHONY: synth floorplan place flow-ci check-constraints check-floorplan check-early check-flow-faults pin-order flow-image FORCE
+.PHONY: synth floorplan place cts route final gds bump-sites flow-ci check-constraints check-floorplan check-early check-flow-faults pin-order flow-image FORCE
 
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_5_pdn.odb
 place: $(FLOW_BUILD)/3_4_place.odb $(FLOW_BUILD)/reports/place_timing.rpt
+cts: $(FLOW_BUILD)/4_1_cts.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+final: $(FLOW_BUILD)/final.odb
+gds: $(FLOW_BUILD)/final.gds
+
+# The IR check's feed points, one bump a rail every 50 um, printed as the sign-off configuration's
+# [power] sources.
+bump-sites: $(FLOW_BUILD)/final.odb
+	@STAGE_INPUT=$< openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/bump_sites.tcl 2>&1 | grep '^sources\.'
 flow-ci: place check-constraints check-floorplan check-flow-faults check-early
 
 # CONTENT STAMPS
@@ -50,13 +59,13 @@ $(FLOW_BUILD)/1_synth.odb: $(FLOW_BUILD)/1_synth.sum
 	cat $(FLOW_BUILD)/reports/synth_cells.txt
 
 # OWN STAGES
-# $(call stage,OUTPUT,INPUT,SCRIPT,EXTRA INPUTS)
+# $(call stage,OUTPUT,INPUT,SCRIPT,EXTRA INPUTS,EXTRA ENVIRONMENT)
 define stage
 $(FLOW_BUILD)/$(1).sum: $(FLOW_BUILD)/$(2).odb $(FLOW_SCRIPTS)/$(3).tcl $(4) FORCE
-	$$(call content_stamp,$(THREADS))
+	$$(call content_stamp,$(strip $(THREADS) $(5)))
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).sum
-	$(STAGE_ENV) STAGE_INPUT=$(FLOW_BUILD)/$(2).odb STAGE_OUTPUT=$$@ \
+	$(STAGE_ENV) $(5) STAGE_INPUT=$(FLOW_BUILD)/$(2).odb STAGE_OUTPUT=$$@ \
 		openroad -no_init -no_splash -exit -threads $(THREADS) \
 		$(FLOW_SCRIPTS)/$(3).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1).log; exit 1; }
 endef
@@ -71,6 +80,34 @@ $(eval $(call stage,3_1_global_place,2_5_pdn,global_place,$(LIBRARY_INPUTS)))
 $(eval $(call stage,3_2_scan_stitch,3_1_global_place,scan_stitch,))
 $(eval $(call stage,3_3_repair_design,3_2_scan_stitch,repair_design,$(LIBRARY_INPUTS)))
 $(eval $(call stage,3_4_place,3_3_repair_design,detail_place,))
+
+# From the clock tree on, setup and hold are repaired at the slow and the fast corner.
+LATE_ENV := STAGE_CORNERS="slow fast" DONT_USE_CELLS="$(FLOW_DONT_USE)"
+LATE_INPUTS := $(FLOW_SCRIPTS)/corner_libraries.tcl constraints/func.sdc constraints/masirah_ere.tcl $(FLOW_SCRIPTS)/stage_report.tcl
+$(eval $(call stage,4_1_cts,3_4_place,cts,$(LATE_INPUTS),$(LATE_ENV)))
+$(eval $(call stage,5_1_grt,4_1_cts,global_route,$(LATE_INPUTS),$(LATE_ENV)))
+$(eval $(call stage,5_2_route,5_1_grt,detail_route,,))
+$(eval $(call stage,6_1_fill,5_2_route,fill,,))
+$(eval $(call stage,final,6_1_fill,final,$(LATE_INPUTS),$(LATE_ENV)))
+
+# GDS
+# The platform's layer map sits in its KLayout technology, whose LEF paths count from the folder of
+# the DEF. Cells stay instances of the kit's own layouts, and the macros, which have no layout, stay
+# empty. Any other warning fails the stream, since a lost LEF only warns and drops the vias. The
+# DEF's 1 nm unit against the layout's 0.25 nm is exact.
+PLATFORM_GDS := $(addprefix $(FLOW_HOME)/platforms/asap7/gds/,asap7sc7p5t_28_L_220121a.gds \
+	asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+$(FLOW_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(PLATFORM_LEFS) --reference-dir $(FLOW_BUILD)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=masirah_ere -rd in_def=$(FLOW_BUILD)/final.def \
+		-rd in_files="$(PLATFORM_GDS)" -rd seal_file= -rd out_file=$@.part \
+		-rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }
+	if grep -i "warn\|error" $(FLOW_BUILD)/gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match"; then exit 1; fi
+	mv $@.part $@
 
 # PIN ORDER
 # The committed order is rewritten by 'make pin-order'. A trial build at another bank count
@@ -93,12 +130,20 @@ $(FLOW_BUILD)/reports/place_timing.rpt: $(FLOW_BUILD)/3_4_place.odb $(FLOW_SCRIP
 PLATFORM_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
 	fakeram_256x128.lef)
-flow-image: $(FLOW_BUILD)/3_4_place.odb
+flow-image: $(FLOW_BUILD)/reports/place.png $(FLOW_BUILD)/reports/route.png
+
+$(FLOW_BUILD)/reports/place.png: $(FLOW_BUILD)/3_4_place.odb $(FLOW_SCRIPTS)/image_data.tcl $(FLOW_SCRIPTS)/image.py
 	@mkdir -p $(FLOW_BUILD)/reports
 	STAGE_INPUT=$< IMAGE_DEF=$(FLOW_BUILD)/reports/place.def IMAGE_DENSITY=$(FLOW_BUILD)/reports/density.csv \
 		openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW_SCRIPTS)/image_data.tcl > $(FLOW_BUILD)/image.log 2>&1
 	klayout -zz -rd layout=$(FLOW_BUILD)/reports/place.def -rd lefs="$(PLATFORM_LEFS)" \
-		-rd density=$(FLOW_BUILD)/reports/density.csv -rd image=$(FLOW_BUILD)/reports/place.png -r $(FLOW_SCRIPTS)/image.py
+		-rd density=$(FLOW_BUILD)/reports/density.csv -rd image=$@ -r $(FLOW_SCRIPTS)/image.py
+
+# The routed picture is small enough for the README and shows the signal layers over the macros.
+$(FLOW_BUILD)/reports/route.png: $(FLOW_BUILD)/final.odb $(FLOW_SCRIPTS)/image.py
+	@mkdir -p $(FLOW_BUILD)/reports
+	klayout -zz -rd layout=$(FLOW_BUILD)/final.def -rd lefs="$(PLATFORM_LEFS)" \
+		-rd layers="M2 M3 M4 M5 M6 M7" -rd width=1200 -rd image=$@ -r $(FLOW_SCRIPTS)/image.py
 
 # CHECKS
 check-constraints: $(FLOW_BUILD)/3_4_place.odb

@@ -1,5 +1,9 @@
-# KLayout batch script. flow.mk passes layout, lefs, density and image with -rd.
+# KLayout batch script. flow.mk passes layout, lefs and image with -rd, and density, layers and
+# width where it wants them.
 import pya
+
+shown = globals().get("layers", "M9 M4.PIN M5.PIN").split()
+width = int(globals().get("width", "2400"))
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
@@ -14,13 +18,15 @@ view.set_config("grid-visible", "false")
 view.add_missing_layers()
 for layer in view.each_layer():
     name = layer.source.split("@")[0].strip()
-    layer.visible = "OUTLINE" in name or name.startswith("M9") or name.startswith("M4.PIN") or name.startswith("M5.PIN")
+    layer.visible = "OUTLINE" in name or any(name.startswith(layer_name) for layer_name in shown)
 view.zoom_fit()
 extent = view.cellview(0).cell.dbbox()
-width = 2400
 height = max(200, int(width * extent.height() / extent.width()))
 view.zoom_box(extent)
 view.save_image(image, width, height)
+
+if "density" not in globals():
+    raise SystemExit(0)
 
 # DENSITY MAP
 # Cell area per bin, from white (empty) to red (full), drawn in a layout of its own with the
