@@ -52,6 +52,25 @@ def upstream_tap(design, net, wrapper):
     return None
 
 
+def scan_only(design, flop):
+    """Loads of the flop's outputs, through buffers and inverters, that are not scan inputs."""
+    others = []
+    pending = list(design.output_nets(flop))
+    visited = set()
+    while pending:
+        net = pending.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        for instance, pin in design.loads.get(net, []):
+            master = design.master(instance)
+            if master.startswith(TRANSPARENT):
+                pending.extend(design.output_nets(instance))
+            elif not (master.startswith("SDFH") and pin == "SI") and not (master.startswith("DLL") and pin == "D"):
+                others.append(f"{instance}/{pin} ({master})")
+    return others
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -94,8 +113,19 @@ def main():
             else:
                 unobserved.append(f"{macro}/{pin}: net {net} reaches no observation flop")
 
+    # The constraints leave the observation flops' data untimed outside shift, which holds only while
+    # their outputs reach nothing but scan inputs.
+    flops = sorted(name for name, (master, _) in design.instances.items() if OBSERVE.match(name) and master.startswith("SDFH"))
+    if len(flops) != 8 * len(macros):
+        unobserved.append(f"{len(flops)} observation flops, expected {8 * len(macros)}")
+    functional = []
+    for flop in flops:
+        for load in scan_only(design, flop):
+            functional.append(f"{flop} drives {load}, which is no scan input")
+    print(f"observation flops: {len(flops)}, {len(functional)} loads other than scan inputs")
+
     for title, items in (("tapped ahead of a buffer", behind_buffer), ("observed by another macro's flops", elsewhere),
-                         ("not observed", unobserved)):
+                         ("not observed", unobserved), ("observation outputs read outside scan", functional)):
         if items:
             print(f"{title}: {len(items)}")
             for item in items[:20]:
@@ -105,7 +135,8 @@ def main():
     figure = f"{judged - missed} of {expected} macro input pins observed at their own net"
     if missed:
         figure += f" ({len(behind_buffer)} behind a buffer, {len(elsewhere)} by another macro, {len(unobserved)} not at all)"
-    finish(KEY, missed == 0 and judged == expected, figure)
+    figure += f", {len(functional)} observation outputs read outside scan"
+    finish(KEY, missed == 0 and not functional and judged == expected, figure)
 
 
 if __name__ == "__main__":

@@ -120,12 +120,13 @@ define expect_failure
 	fi
 endef
 
-check-own-faults: $(FAULTS)/scan_shift.v $(FAULTS)/four_state.v $(FAULTS)/macro_observe.v $(FAULTS)/bist_netlist.v \
+check-own-faults: $(FAULTS)/scan_shift.v $(FAULTS)/four_state.v $(FAULTS)/macro_observe.v $(FAULTS)/observe_fanout.v $(FAULTS)/bist_netlist.v \
 		$(FAULTS)/memory_margin.odb $(FAULTS)/slvt.odb $(FAULTS)/port_skew.odb $(FAULTS)/floorplan.tcl
 	@rm -f $(FAULTS)/summary.txt
 	$(call expect_failure,check-scan-shift,scan_shift,CHECK_NETLIST=$(FAULTS)/scan_shift.v)
 	$(call expect_failure,check-four-state,four_state,CHECK_NETLIST=$(FAULTS)/four_state.v)
 	$(call expect_failure,check-macro-observe,macro_observe,CHECK_NETLIST=$(FAULTS)/macro_observe.v)
+	$(call expect_failure,check-macro-observe,observe_fanout,CHECK_NETLIST=$(FAULTS)/observe_fanout.v)
 	$(call expect_failure,check-bist-netlist,bist_netlist,CHECK_NETLIST=$(FAULTS)/bist_netlist.v)
 	$(call expect_failure,check-memory-margin,memory_margin,CHECK_ODB=$(FAULTS)/memory_margin.odb)
 	$(call expect_failure,check-slvt,slvt,CHECK_ODB=$(FAULTS)/slvt.odb)
