@@ -7,7 +7,7 @@ THREADS ?= 8
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: ci check-function test-model clean
+.PHONY: ci check-function test-model signoff clean
 
 # FUNCTION
 check-function:
@@ -18,6 +18,19 @@ test-model:
 
 # CI
 ci: test-model check-function flow-ci
+
+# SIGN-OFF
+# The whole flow to GDS, the signoff command on every check, then the project's own checks on the
+# final database and netlist. Every step runs even when an earlier check fails, and the target fails
+# if any of them did.
+signoff: gds
+	status=0; \
+	signoff run $(CONFIG) --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
+		CHECK_SPEF=$(FLOW_BUILD)/final.spef CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-final || status=1; \
+	$(MAKE) --no-print-directory check-own-faults CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
+		CHECK_BUILD=build/checks-final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
