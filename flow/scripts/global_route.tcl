@@ -19,18 +19,24 @@ set_global_routing_layer_adjustment M4-M7 0.05
 set report_dir [file join [file dirname $::env(STAGE_OUTPUT)] reports]
 file mkdir $report_dir
 
+# SCAN ENABLE TREE
+# The functional constraints hold scan_en by case analysis, which hides its nine thousand loads
+# from the repair, so the case is lifted while its buffer tree is built. This runs on placement
+# parasitics, because the same repair on routed ones had not finished after 20 minutes.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
 # GLOBAL ROUTE
 # The router stops with an error if congestion is left, so a database from here has no overflow.
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
-# The functional constraints hold scan_en by case analysis, which hides its nine thousand loads
-# from the repair, so the case is lifted while its buffer tree is built.
 estimate_parasitics -global_routing
-unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
