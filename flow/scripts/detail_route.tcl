@@ -5,9 +5,8 @@ file mkdir $report_dir
 
 # DETAILED ROUTE
 # Every net follows its guide from global routing, between M2 and M7.
-detailed_route -output_drc $report_dir/route_drc.rpt \
-    -bottom_routing_layer M2 -top_routing_layer M7 \
-    -droute_end_iter 64 -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 set violations [check_antennas -report_file $report_dir/route_antennas.rpt]
 if {$violations > 0} {
