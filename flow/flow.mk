@@ -85,7 +85,8 @@ $(eval $(call stage,3_4_place,3_3_repair_design,detail_place,))
 LATE_ENV := STAGE_CORNERS="slow fast" DONT_USE_CELLS="$(FLOW_DONT_USE)"
 LATE_INPUTS := $(FLOW_SCRIPTS)/corner_libraries.tcl constraints/func.sdc constraints/masirah_ere.tcl $(FLOW_SCRIPTS)/stage_report.tcl
 $(eval $(call stage,4_1_cts,3_4_place,cts,$(LATE_INPUTS),$(LATE_ENV)))
-$(eval $(call stage,5_1_grt,4_1_cts,global_route,$(LATE_INPUTS),$(LATE_ENV)))
+$(eval $(call stage,4_2_observe,4_1_cts,observe_taps,))
+$(eval $(call stage,5_1_grt,4_2_observe,global_route,$(LATE_INPUTS),$(LATE_ENV)))
 $(eval $(call stage,5_2_route,5_1_grt,detail_route,,))
 $(eval $(call stage,6_1_fill,5_2_route,fill,,))
 $(eval $(call stage,final,6_1_fill,final,$(LATE_INPUTS),$(LATE_ENV)))

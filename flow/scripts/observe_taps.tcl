@@ -463,4 +463,11 @@ if {$observed != $pin_count} {
     error "[expr {$pin_count - $observed}] macro input pins are left without a tap on their net"
 }
 
+# Later repairs must not buffer a tapped pin net, or its tap would again sit ahead of the buffer.
+dict for {key entries} $pins {
+    foreach entry $entries {
+        [[lindex $entry 0] getNet] setDoNotTouch 1
+    }
+}
+
 write_db $::env(STAGE_OUTPUT)
