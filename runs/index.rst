@@ -66,3 +66,53 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - not run
      - 7,383
      - First placement
+   * - N = 10, keep on bank registers
+     - 3a76aab
+     - detailed placement (4 threads)
+     - -35.4
+     - -508.8
+     - not run
+     - not run
+     - not run
+     -
+     - BIST compare pipeline
+   * - N = 10, BIST compare pipelined
+     - worktree of b267935
+     - detailed placement (4 threads)
+     - +37.1
+     - 0
+     - not run
+     - not run
+     - not run
+     -
+     - BIST compare pipeline
+   * - N = 10, chains rebuilt as trees
+     - 517c436
+     - global route
+     - -351.4 before repair
+     -
+     - +5.0 at the tree
+     - 42,201 at 25% reserve, 0 at 5%
+     - not run
+     - 9,082 after the tree
+     - Global route congestion from rebuilt chains
+   * - N = 10, chain sums kept (trial)
+     - trial of 517c436
+     - global route
+     - -134.2
+     -
+     - +5.0
+     - 0
+     - not run
+     - 9,027
+     - Global route congestion from rebuilt chains
+   * - N = 10, all of the above
+     - f493cf1
+     - detailed placement
+     - -8.9
+     - -16.2
+     - not run
+     - not run
+     - not run
+     -
+     - First full pass
