@@ -11,7 +11,7 @@ include scripts/checks.mk
 
 # FUNCTION
 check-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 test-model:
 	python3 -m pytest -q tests

@@ -44,7 +44,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's tests, `signoff run signoff/masirah_ere.toml --only lock,design,bench,mutants`,
+It runs the reference model's tests, `signoff run signoff/masirah_ere.toml --only lock,design,bench,coverage,mutants`,
 the flow through detailed placement with the constraint, floorplan and fault checks, and
 `signoff run --early` on the placed database.
 
