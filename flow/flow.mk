@@ -104,11 +104,11 @@ $(FLOW_BUILD)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram_.*' klayout -zz -rd design_name=masirah_ere -rd in_def=$(FLOW_BUILD)/final.def \
-		-rd in_files="$(PLATFORM_GDS)" -rd seal_file= -rd out_file=$@.part \
+		-rd in_files="$(PLATFORM_GDS)" -rd seal_file= -rd out_file=$(FLOW_BUILD)/final.part.gds \
 		-rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/gds.log; exit 1; }
 	if grep -i "warn\|error" $(FLOW_BUILD)/gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match"; then exit 1; fi
-	mv $@.part $@
+	mv $(FLOW_BUILD)/final.part.gds $@
 
 # PIN ORDER
 # The committed order is rewritten by 'make pin-order'. A trial build at another bank count
