@@ -88,8 +88,12 @@ $(eval $(call stage,4_1_cts,3_4_place,cts,$(LATE_INPUTS),$(LATE_ENV)))
 $(eval $(call stage,4_2_observe,4_1_cts,observe_taps,))
 $(eval $(call stage,5_1_grt,4_2_observe,global_route,$(LATE_INPUTS),$(LATE_ENV)))
 $(eval $(call stage,5_2_route,5_1_grt,detail_route,,))
-$(eval $(call stage,6_1_fill,5_2_route,fill,,))
-$(eval $(call stage,final,6_1_fill,final,$(LATE_INPUTS),$(LATE_ENV)))
+
+# The timing ECO on the routed database repairs at all three of sign-off's corners.
+ROUTED_ENV := STAGE_CORNERS="slow typical fast" DONT_USE_CELLS="$(FLOW_DONT_USE)"
+$(eval $(call stage,5_3_eco,5_2_route,eco,$(LATE_INPUTS),$(ROUTED_ENV)))
+$(eval $(call stage,6_1_fill,5_3_eco,fill,,))
+$(eval $(call stage,final,6_1_fill,final,$(LATE_INPUTS),$(ROUTED_ENV)))
 
 # GDS
 # The platform's layer map sits in its KLayout technology, whose LEF paths count from the folder of

@@ -1,10 +1,12 @@
 # CORNER LIBRARIES
-# The stages from the clock tree on repair hold, so they read the corners that STAGE_CORNERS names.
-# The macro has one view, which serves both corners.
+# The stages from the clock tree on repair hold, so they read the corners that STAGE_CORNERS names:
+# slow and fast until routing, and typical as well on the routed database, where sign-off's typical
+# corner showed hold misses of its own between banks. The macro has one view, which serves every
+# corner.
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corner_names [expr {[info exists ::env(STAGE_CORNERS)] ? $::env(STAGE_CORNERS) : "slow"}]
-set corner_files {slow SS fast FF}
+set corner_files {slow SS typical TT fast FF}
 if {[llength $corner_names] > 1} {
     define_corners {*}$corner_names
 }

@@ -335,7 +335,9 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "clock tree: $delays delay buffers"
 detailed_placement
 
-# Trunk, taps and delay buffers stay as built.
+# Trunk, taps and delay buffers join the supply nets now, since global_connect skips a cell
+# marked do-not-touch, and then stay as built.
+global_connect
 set_dont_touch [get_cells -quiet {clock_trunk_* clock_column_* clock_tap_* clock_macro_* clock_delay_*}]
 
 # The tree before repair is kept for reading its arrivals.

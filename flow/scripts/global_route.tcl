@@ -20,13 +20,14 @@ set report_dir [file join [file dirname $::env(STAGE_OUTPUT)] reports]
 file mkdir $report_dir
 
 # SCAN ENABLE TREE
-# The functional constraints hold scan_en by case analysis, which hides its nine thousand loads
-# from the repair, so the case is lifted while its buffer tree is built. This runs on placement
-# parasitics, because the same repair on routed ones had not finished after 20 minutes.
+# The functional constraints hold scan_en and bist_mode by case analysis, which hides their
+# thousands of loads from the repair, so the cases are lifted while their buffer trees are built.
+# This runs on placement parasitics, because the same repair on routed ones had not finished after
+# 20 minutes.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en bist_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en bist_mode}]
 detailed_placement
 
 # GLOBAL ROUTE
