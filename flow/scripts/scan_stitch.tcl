@@ -99,11 +99,36 @@ set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
 puts "scan stitch: $count flops into $chains chains"
 
-# A chain must not end on the first stage of a reset synchronizer, so such a flop is moved one
-# place back from a chain end.
+# The first stage of a reset synchronizer may feed only its second stage, so in its chain it is
+# followed by that stage and never by another flop, a lockup latch or a scan output.
 proc synchronizer_first_stage {inst} {
     set net [[$inst findITerm D] getNet]
     return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+# The scan flop whose data input the given flop drives, through buffers and inverters.
+proc next_stage {inst} {
+    set nets [list [[$inst findITerm QN] getNet]]
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set following {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                    return $load
+                }
+                if {[regexp {^(BUF|INV)} $master]} {
+                    lappend following [[$load findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $following
+    }
+    error "scan stitch: no second stage found after [$inst getName]"
 }
 
 # Every scan flop takes its enable from scan_en.
@@ -116,16 +141,46 @@ foreach member $flops {
     [[lindex $member 2] findITerm SE] connect $scan_enable
 }
 
-set lockups 0
+set chain_members {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set members {}
     for {set index $chain} {$index < $count} {incr index $chains} {
         lappend members [lindex $flops $index]
     }
-    set length [llength $members]
-    if {[synchronizer_first_stage [lindex $members end 2]]} {
-        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
+    dict set chain_members $chain $members
+}
+
+# Each synchronizer's second stage is taken out of its chain and put right after the first stage.
+proc chain_position {chain_members inst} {
+    dict for {chain members} $chain_members {
+        set index 0
+        foreach member $members {
+            if {[[lindex $member 2] getName] eq [$inst getName]} {
+                return [list $chain $index]
+            }
+            incr index
+        }
     }
+    error "scan stitch: [$inst getName] is in no chain"
+}
+foreach member $flops {
+    set first [lindex $member 2]
+    if {![synchronizer_first_stage $first]} {
+        continue
+    }
+    set second [next_stage $first]
+    lassign [chain_position $chain_members $second] chain index
+    set moved [lindex [dict get $chain_members $chain] $index]
+    dict set chain_members $chain [lreplace [dict get $chain_members $chain] $index $index]
+    lassign [chain_position $chain_members $first] chain index
+    dict set chain_members $chain [linsert [dict get $chain_members $chain] [expr {$index + 1}] $moved]
+    puts "scan stitch: [$second getName] follows [$first getName] in chain $chain"
+}
+
+set lockups 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set members [dict get $chain_members $chain]
+    set length [llength $members]
 
     # Scan input port to the first scan input.
     set in_term [$block findBTerm "scan_in\[$chain\]"]
