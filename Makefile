@@ -3,6 +3,8 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 CONFIG := signoff/masirah_ere.toml
 THREADS ?= 8
+# make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv, which the record check compares with.
+SIGNOFF_FLAGS ?=
 
 include flow/flow.mk
 include scripts/checks.mk
@@ -25,7 +27,7 @@ ci: test-model check-function flow-ci
 # if any of them did.
 signoff: gds
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff || status=1; \
+	signoff run $(CONFIG) --out build/signoff $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
 		CHECK_SPEF=$(FLOW_BUILD)/final.spef CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-final || status=1; \
 	$(MAKE) --no-print-directory check-own-faults CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \

@@ -47,6 +47,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the axi_clk domain into the clk domain"
 
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[1]", "axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]",
+    "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "the interface specification (AXI4-Lite) ignores address bits 1:0, and the only writable field is START in bit 0 of BIST_CTRL, so write data bits 31:1 and the strobes of bytes 1 to 3 have nothing to write"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]", "axi_rdata[23]", "axi_rdata[25]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]"]
+reason = "the register map answers only OKAY or SLVERR, whose low bit is 0, and no register of the map has a one in read data bits 23, 25, 27, 28 or 29"
+
 [power]
 # Feed points at the bump sites on the M9 straps, one bump a rail every 50 um on a checkerboard,
 # as 'make bump-sites' prints them from the routed database.
