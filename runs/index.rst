@@ -116,3 +116,13 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - not run
      -
      - First full pass
+   * - N = 10, first full pass
+     - d0d9067
+     - final (extracted), sign-off
+     - -63.5
+     - -1,317.2
+     - -22.0 (FF)
+     - 0
+     - 0
+     - 8,980.4
+     - First full pass
