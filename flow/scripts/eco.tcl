@@ -95,6 +95,7 @@ foreach inst [$block getInsts] {
 # The margins cover the difference between this extraction and sign-off's at hold, and keep setup
 # from giving back what the hold buffers took.
 global_route -start_incremental
+source $::env(FLOW_SCRIPTS)/eco_clock.tcl
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
 summary repaired
