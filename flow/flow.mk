@@ -188,4 +188,5 @@ check-flow-faults: $(FLOW_BUILD)/3_4_place.odb
 	fi
 	grep "off the placement grid" $(FLOW_BUILD)/damaged_check.log
 	grep "expected MY and R0" $(FLOW_BUILD)/damaged_check.log
+	grep "differs from the frozen" $(FLOW_BUILD)/damaged_check.log
 	@echo "every check rejected its bad input"

@@ -11,6 +11,9 @@ CHAIN_SPREAD = 0.05
 SIDE_LAYERS = {"north": "M5", "south": "M5", "west": "M4"}
 SUPPLY_LAYER = "M9"
 TOP_SIGNAL_LAYER = "M7"
+# The outline fixed at RTL freeze (README, RTL freeze): die and core in um.
+FROZEN_DIE_UM = (602.208, 140.400)
+FROZEN_CORE_UM = (597.888, 136.080)
 
 failures = []
 
@@ -108,6 +111,17 @@ def check_keep_outs(block, dbu, banks):
         fail(f"{intruders} cells in keep-outs")
     else:
         passed(f"no cell within {MACRO_KEEP_OUT_UM} um of a macro or on a blockage")
+
+
+def check_outline(block, dbu):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    for name, box, frozen in (("die", die, FROZEN_DIE_UM), ("core", core, FROZEN_CORE_UM)):
+        size = (box.dx() / dbu, box.dy() / dbu)
+        if any(abs(actual - expected) > 0.0005 for actual, expected in zip(size, frozen)):
+            fail(f"{name} outline {size[0]:.3f} x {size[1]:.3f} um differs from the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
+        else:
+            passed(f"{name} outline {size[0]:.3f} x {size[1]:.3f} um, as frozen")
 
 
 def check_utilization(block, dbu):
@@ -343,6 +357,7 @@ def main():
 
     banks, data_banks = check_macros(block, dbu)
     check_keep_outs(block, dbu, banks)
+    check_outline(block, dbu)
     check_utilization(block, dbu)
     check_pins(block, dbu, banks, order_path)
     check_supplies(block)

@@ -15,4 +15,9 @@ $victim setLocation [expr {$x + 20}] $y
 $victim setPlacementStatus FIRM
 puts "damaged [$victim getName]"
 
+# The die is also made one row grid step taller than the frozen outline.
+set die [[ord::get_db_block] getDieArea]
+[ord::get_db_block] setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 2160}]]
+puts "die made 2.16 um taller"
+
 write_db $::env(STAGE_OUTPUT)
