@@ -1,7 +1,7 @@
 Masirah-ERE integration notes
 =============================
 
-Masirah-ERE is a hard block of 602.208 x 138.240 um that sits between the ingress cell writer to its north
+Masirah-ERE is a hard block of 602.208 x 140.400 um that sits between the ingress cell writer to its north
 and the egress port logic to its south. Its ports are described in the interface specification. These notes
 cover what the chip around it must provide.
 

@@ -118,19 +118,24 @@ Sizes
      - 22 x 1,404.5 = 30,899 um2
      - 2(N + 1) macros
    * - cell area after scan
-     - 7,383 um2
-     - first placement at N = 10
+     - 7,555 um2
+     - scan swap of the frozen RTL at N = 10
    * - core height
-     - (30,899 + 7,383) / 0.48 / 597.9 = 133.4 um, 133.92 um on the row grid
+     - (30,899 + 7,555) / 0.48 / 597.9 = 134.0 um, 136.08 um on the 2.16 um grid
      - starting utilization of 48%
+   * - core
+     - 597.888 x 136.080 um, 81,361 um2
+     - frozen at RTL freeze
    * - die
-     - 602.208 x 138.240 um
-     - core plus a 2.16 um margin
+     - 602.208 x 140.400 um, 84,550 um2
+     - core plus a 2.16 um margin, frozen at RTL freeze
    * - bands
-     - 34.56 um south of the macro row, 15.36 um north of it
+     - 36.72 um south of the macro row, 15.36 um north of it
      - chain and packer logic to the south, stripe pins and command registers to the north
 
-The outline is fixed at RTL freeze from these rules and never grows afterwards.
+The outline was fixed at RTL freeze from these rules, on the RTL of commit f493cf1, and never grows
+afterwards; the floorplan check holds the placed design to it. An earlier RTL, before the BIST compare was
+pipelined, gave 7,383 um2 of cells and a core 133.92 um high.
 
 Stage distances
 ^^^^^^^^^^^^^^^
