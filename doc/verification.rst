@@ -73,3 +73,14 @@ Checks on netlists
 ``scripts/`` add what it does not measure: a scan shift through every chain, a four-state reset simulation
 in Icarus, the BIST runs on the final netlist (kept as the BIST simulation result), and the trace of every
 macro input to an observation flop.
+
+The constraints set no clock-path transition limit (``set_max_transition -clock_path``), so the project's
+own clock-pin slew measurement, which the requirements ask for only where the SDC sets one, does not
+apply; ``signoff``'s clocks check judges the clock-pin slew at the typical corner against 60 ps. On the
+first full pass that check read 71.7 ps at two pins, and the timing ECO on the routed database now upsizes
+the drivers of such pins (see the runs).
+
+What ran on the final netlist of the first full pass (run "First full pass"): ``signoff``'s bench on the
+final netlist (gatesim, 24 of 24 runs, BIST among them), the scan shift through all 24 chains and the
+four-state simulation. The memory-margin, SLVT, utilization, port-skew, macro-observation and
+BIST-netlist checks and their fault runs did not run on that pass.

@@ -60,30 +60,15 @@ foreach inst $untouchable {
     $inst setDoNotTouch 1
 }
 
-# Cells that the repair changes are timed on wires from global routing, so every net gets a
-# global route again first. The routed wires stay.
-global_route -congestion_report_file $report_dir/congestion_eco_start.rpt
-
-# PARASITICS
-# The extracted wires serve every net that the repair leaves alone. On a routed design
-# repair_timing takes its estimates for changed nets from global routing, which stopped here on an
-# untouched 72-pin net (RSZ-0074, a route found to 1 pin); with the routed-design test answered
-# no, changed nets are estimated from placement instead.
-proc design_is_routed {} {
-    return 0
-}
-estimate_parasitics -placement
-extract before
-summary before
-
+# BEFORE THE ECO
+# Net signatures, to find the nets whose pins change, and masters, to lock the unchanged cells
+# while the new and resized ones are placed.
 set signatures {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
         dict set signatures [$net getName] [net_signature $net]
     }
 }
-
-# Unchanged cells are locked while the new ones are placed, so only new and resized cells move.
 set masters {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -91,11 +76,33 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CLOCK ECO
+# On the extracted wires alone. Cell swaps made later, with the placement estimate and incremental
+# global route running, stopped the timer (EST-0104, inconsistent parasitics state).
+extract before
+summary before
+source $::env(FLOW_SCRIPTS)/eco_clock.tcl
+
+# PARASITICS FOR THE REPAIR
+# Cells that the repair changes are timed on wires from global routing, so every net gets a
+# global route again first; the routed wires stay. The extracted wires serve every net that the
+# repair leaves alone. On a routed design repair_timing takes its estimates for changed nets from
+# global routing, which stopped here on an untouched 72-pin net (RSZ-0074, a route found to 1 pin);
+# with the routed-design test answered no, changed nets are estimated from placement instead.
+global_route -congestion_report_file $report_dir/congestion_eco_start.rpt
+proc design_is_routed {} {
+    return 0
+}
+estimate_parasitics -placement
+foreach corner $::corner_names {
+    read_spef -corner $corner [file rootname $::env(STAGE_OUTPUT)]_before.spef
+}
+summary clock
+
 # REPAIR
 # The margins cover the difference between this extraction and sign-off's at hold, and keep setup
 # from giving back what the hold buffers took.
 global_route -start_incremental
-source $::env(FLOW_SCRIPTS)/eco_clock.tcl
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
 summary repaired

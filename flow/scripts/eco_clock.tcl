@@ -38,12 +38,15 @@ foreach pin $clock_pins {
     }
     set net [get_nets -of_objects $pin]
     foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-        dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] $cell
     }
 }
+# The swap goes through the timer (replace_cell), so that the parasitics of the estimator stay
+# consistent; a swap in the database alone left them so (EST-0104).
 set upsized 0
-foreach inst [dict keys $drivers] {
-    set name [$inst getName]
+dict for {name cell} $drivers {
+    set inst [sta::sta_to_db_inst $cell]
     set old [[$inst getMaster] getName]
     set new [clock_driver_sizes $old]
     if {$new eq ""} {
@@ -52,7 +55,7 @@ foreach inst [dict keys $drivers] {
     }
     set touch [$inst isDoNotTouch]
     $inst setDoNotTouch 0
-    $inst swapMaster [[ord::get_db] findMaster $new]
+    replace_cell $cell [lindex [get_lib_cells */$new] 0]
     $inst setDoNotTouch $touch
     puts "eco clock: $name from $old to $new"
     incr upsized

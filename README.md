@@ -8,26 +8,39 @@ reads a cycle for any bank pattern. Byte packers place the cells on two 256-bit 
 has AXI4-Lite registers, March C- memory BIST and full scan. It is one flat level, `masirah_ere`, in ASAP7 at
 1.2 GHz.
 
-![Placed layout, cell density over the macro row](runs/images/r02_place_density.png)
+![Routed layout, signal layers M2 to M7 over the macro row](runs/images/r05_first_route.png)
 
-**Status: not signed off.** The design is placed at the chosen bank count. Clock tree, routing, GDS and
-the full sign-off run are the next work.
+**Status: not signed off.** The first full pass (run "First full pass", commit d0d9067) went to a GDS with
+no routing or DRC violation; its sign-off run failed on setup and hold slack, clock-pin slew, one port
+register's skew, port buffers, supply pins of the clock trunk, one crossing, the unused register-map bits
+and the missing record. The flow changes for each of these are on main; their run is in `runs/` when it
+has landed. `signoff/pending` lists what is open.
+
+**RTL freeze.** The RTL is frozen at commit f493cf1, the last RTL change. The outline is fixed from the 48%
+starting utilization: core 597.888 x 136.080 um (81,361 um2), die 602.208 x 140.400 um (84,550 um2), and
+the floorplan check holds the placed design to it. From here an RTL change needs a reason from a report,
+a review or a failing test, recorded in `runs/`. Coverage (100% of lines and branches) runs in CI.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 833.3 ps | -6.6 ps worst setup slack at placement, ideal clocks | run "First placement", N = 10, commit 025f4ae |
-| sustained cell reads | 1.5 a cycle | 1.5 (all-conflict and mixed patterns) | bench run `test=workload`, commit 77333b3 |
-| request to first beat | at most 9 cycles | 8 at most (6, 7 and 8 seen) | bench runs, commit 77333b3 |
-| cells at synthesis | about 50,000 estimated, at most 1.5 x 100,000 | 45,598 logic cells, 48,636 in all | synthesis, commit e0027ba |
-| starting utilization | 48% | 48.9% after placement | run "First placement" |
-| SLVT share | at most 25% | 15.2% at synthesis | synthesis, commit e0027ba |
-| memory path margin | 83 ps | 223 ps into macros, 431 ps from macros, at placement (estimate) | run "First placement" |
-| IR drop | 3% per rail | not measured yet | |
-| hold, SS and FF | 0 ps | not measured yet | |
-| BIST on the final netlist | passes | passes on the synthesized netlist (sign-off gatesim) | |
-| scan shift on the final netlist | passes | not run on a final netlist yet | |
+| core clock, SS 0.63 V 100 C, 5% OCV | 833.3 ps | setup slack -63.5 ps at SS on extracted wires (72 endpoints); -8.9 ps at placement | sign-off of run "First full pass", commit d0d9067 |
+| hold, SS, TT and FF | 0 ps | -7.0 ps (SS), -11.3 ps (TT), -22.0 ps (FF, 293 endpoints) | same |
+| sustained cell reads | 1.5 a cycle | 1.5 (all-conflict and mixed patterns) | sign-off bench, commit d0d9067 |
+| request to first beat | at most 9 cycles | 8 at most | sign-off bench, commit d0d9067 |
+| cells at synthesis | at most 1.5 x the planned cells | 45,799 logic cells, 49,052 in all (size passes) | sign-off, commit d0d9067 |
+| starting utilization | 48% | 49.4% of the core after routing | sign-off placement, commit d0d9067 |
+| SLVT share | at most 25% | 15.2% at synthesis; the final share was not measured on this pass | synthesis, commit e0027ba |
+| memory path margin | 83 ps | 223 ps into macros, 431 ps from macros, at placement (estimate); not measured on the final database | run "First placement" |
+| routing and DRC | clean | 0 router violations, 0 deck violations | sign-off, commit d0d9067 |
+| LVS | clean | passes (pins traced; the kit has no LVS deck) | sign-off, commit d0d9067 |
+| clock-pin slew, TT | 60 ps | 71.7 ps at 2 pins | sign-off, commit d0d9067 |
+| port-register skew | 41.7 ps (sign-off), 30 ps (plan) | 54.3 ps at one register | sign-off, commit d0d9067 |
+| power | reported | 178.5 mW on the bench workload, 140.6 mW of it in the macros (estimate) | sign-off, commit d0d9067 |
+| IR drop | 3% per rail | not measured: 319 trunk cells had no supply net | sign-off, commit d0d9067 |
+| BIST on the final netlist | passes | passes in the sign-off gate-level runs | sign-off gatesim, commit d0d9067 |
+| scan shift on the final netlist | passes | 24 chains of 378 to 379 flops shift | own check, run "First full pass" |
 
 Timing that rests on the fakeram macro views is an estimate, since the kit gives one typical view of the
 macro.
@@ -48,8 +61,15 @@ It runs the reference model's tests, `signoff run signoff/masirah_ere.toml --onl
 the flow through detailed placement with the constraint, floorplan and fault checks, and
 `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place` (each stage restarts from the previous stage's
-database and reruns only when the content of its inputs changes), `make pin-order`, `make flow-image`.
+`make signoff` builds everything from a clean checkout to the GDS (clock tree, global and detailed route,
+the timing ECO on the routed database, fill, final database), runs `signoff run signoff/masirah_ere.toml`
+in full, then the project's own checks on the final database and netlist and their runs on damaged inputs.
+`make signoff SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`. On 8 threads the flow takes about two
+hours and the sign-off run about one.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
+`make gds` (each stage restarts from the previous stage's database and reruns only when the content of its
+inputs changes), `make pin-order`, `make flow-image`.
 
 ## Layout of the repository
 
