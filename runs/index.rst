@@ -126,3 +126,23 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - 0
      - 8,980.4
      - First full pass
+   * - N = 10, port buffers and lifted cases, CI run
+     - d1e791f
+     - detailed placement (4 threads)
+     - -8.6
+     - -16.0
+     - not run
+     - not run
+     - not run
+     -
+     - First full pass
+   * - routed ECO trial on the first pass
+     - d3fddc6 (ECO script)
+     - ECO and final (extracted)
+     - -26.5
+     - -80.2
+     - -10.0
+     - 0
+     - 0 (router)
+     - 9,122.0
+     - Timing ECO on the routed database
