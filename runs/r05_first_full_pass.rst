@@ -128,8 +128,8 @@ Each cause above has a change in the flow or the configuration: port buffers and
 repair (commit 1bf5566), ``global_connect`` ahead of the trunk's do-not-touch (1bf5566), the synchronizer's
 second stage placed after its first in the chain (7550934), the unused register-map bits listed
 (d3fddc6), and a timing ECO stage on the routed database that repairs setup and hold at SS, TT and FF on
-extracted wires (1bf5566, d3fddc6). The clock-pin slew at TT and the one early port register have no
-change yet.
+extracted wires (1bf5566, d3fddc6), in which clock drivers of high-slew pins are upsized and early port
+registers get clock delay buffers (1494359, d1e791f).
 
 A trial of the port buffers and lifted cases, from the scan-stitched database, reached global route with 3
 slew violations instead of 25, and its final extracted timing was -55.9 ps setup and -20.1 ps hold
