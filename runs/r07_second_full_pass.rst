@@ -1,0 +1,85 @@
+Second full pass
+================
+
+Run: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on commit d1e791f, in a clean worktree whose
+synthesis was copied from the first pass (its inputs were unchanged, so the content stamps matched). The
+flow ran from the scan swap to the GDS with the changes that the first full pass called for: port
+buffers, the mode inputs' trees built with their cases lifted, the trunk joined to the supplies, each
+synchronizer's second stage after its first in the scan chain, and the timing ECO on the routed database
+with its clock changes.
+
+Layout stages
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - standard cells
+     - cell area um2
+   * - clock tree (placement parasitics, SS and FF)
+     - +0.4
+     - 0
+     - +5.0
+     - not run
+     - not run
+     - 63,407
+     - 8,929.1
+   * - global route (global-route parasitics, SS and FF)
+     - +0.3
+     - 0
+     - -0.2 (1 endpoint)
+     - 0
+     - not run
+     - 63,948
+     - 8,970.8
+   * - detailed route, extracted, before the ECO (SS, TT, FF)
+     - -62.3
+     - -1,376.0
+     - -23.2 (595 endpoints)
+     - 0
+     - 0 (router)
+     - 63,948
+     - 8,970.8
+   * - ECO, as the repair saw it
+     - +5.6
+     - 0
+     - +5.0
+     - 0
+     - 0 (router)
+     - 65,137
+     - 9,057.9
+   * - final, extracted (SS, TT, FF)
+     - -31.7
+     - -248.4 (23 endpoints)
+     - -9.1 (7 endpoints)
+     - 0
+     - 0 (router)
+     - 65,137
+     - 9,057.9
+
+Port buffers: 2,657 on inputs and 601 on outputs, with ``bist_mode`` and ``scan_en`` free of their cases
+for the buffering and the electrical repair. The clock tree added 288 delay buffers and its repair 8,386 hold
+buffers (11,659 on the first pass). Global route used 15.6% of the resource with no overflow and 1.16 M um
+of wire; detailed route took 47 minutes at 8 threads, from 12,448 violations after the first pass to 0
+after the eighth, 1.045 M um of wire.
+
+The ECO upsized 17 clock drivers (the macro clock buffers of ten columns among them), put 3 delay buffers
+on the clock pins of ``request1_address_q[2]`` and ``u_regs.rdata[10]``, resized 109 cells, added 6 setup
+and 696 hold buffers, and routed 2,698 nets again with no violation left.
+
+Of the 23 setup misses after the ECO, the worst start at the route-select registers
+``gen_bank[0].u_bank.route1_capture_q`` and ``gen_bank[1].u_bank.route1_capture_q`` and end at
+``u_align1.cell_data``, as in the ECO trial (run "Timing ECO on the routed database"). The three worst hold
+misses in the stage report are AXI read-address inputs into ``u_regs.read_word`` at FF (-5.7 ps and
+less); the report names no others. 26 pins are over the 320 ps slew limit at SS, at most by 27 ps; the
+worst are scan-input and capture nets of bank 1.
+
+The layout picture of this pass, signal layers M2 to M7 over the macro row:
+
+.. image:: images/r07_second_route.png
