@@ -146,3 +146,13 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - 0 (router)
      - 9,122.0
      - Timing ECO on the routed database
+   * - N = 10, second full pass
+     - d1e791f
+     - ECO, final (extracted), sign-off
+     - -31.7
+     - -248.4
+     - -9.1 (FF)
+     - 0
+     - 0 (router)
+     - 9,057.9
+     - Second full pass

@@ -8,13 +8,14 @@ reads a cycle for any bank pattern. Byte packers place the cells on two 256-bit 
 has AXI4-Lite registers, March C- memory BIST and full scan. It is one flat level, `masirah_ere`, in ASAP7 at
 1.2 GHz.
 
-![Routed layout, signal layers M2 to M7 over the macro row](runs/images/r05_first_route.png)
+![Routed layout, signal layers M2 to M7 over the macro row](runs/images/r07_second_route.png)
 
 **Status: not signed off.** The first full pass (run "First full pass", commit d0d9067) went to a GDS with
 no routing or DRC violation; its sign-off run failed on setup and hold slack, clock-pin slew, one port
 register's skew, port buffers, supply pins of the clock trunk, one crossing, the unused register-map bits
-and the missing record. The flow changes for each of these are on main; their run is in `runs/` when it
-has landed. `signoff/pending` lists what is open.
+and the missing record. The second full pass (run "Second full pass", commit d1e791f) carries the flow
+changes for each of these and a timing ECO on the routed database; setup and hold still miss after it
+(-31.7 ps and -9.1 ps on the flow's own extraction). `signoff/pending` lists what is open.
 
 **RTL freeze.** The RTL is frozen at commit f493cf1, the last RTL change. The outline is fixed from the 48%
 starting utilization: core 597.888 x 136.080 um (81,361 um2), die 602.208 x 140.400 um (84,550 um2), and
