@@ -26,21 +26,22 @@ a review or a failing test, recorded in `runs/`. Coverage (100% of lines and bra
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 833.3 ps | setup slack -63.5 ps at SS on extracted wires (72 endpoints); -8.9 ps at placement | sign-off of run "First full pass", commit d0d9067 |
-| hold, SS, TT and FF | 0 ps | -7.0 ps (SS), -11.3 ps (TT), -22.0 ps (FF, 293 endpoints) | same |
-| sustained cell reads | 1.5 a cycle | 1.5 (all-conflict and mixed patterns) | sign-off bench, commit d0d9067 |
-| request to first beat | at most 9 cycles | 8 at most | sign-off bench, commit d0d9067 |
-| cells at synthesis | at most 1.5 x the planned cells | 45,799 logic cells, 49,052 in all (size passes) | sign-off, commit d0d9067 |
-| starting utilization | 48% | 49.4% of the core after routing | sign-off placement, commit d0d9067 |
-| SLVT share | at most 25% | 15.2% at synthesis; the final share was not measured on this pass | synthesis, commit e0027ba |
-| memory path margin | 83 ps | 223 ps into macros, 431 ps from macros, at placement (estimate); not measured on the final database | run "First placement" |
-| routing and DRC | clean | 0 router violations, 0 deck violations | sign-off, commit d0d9067 |
-| LVS | clean | passes (pins traced; the kit has no LVS deck) | sign-off, commit d0d9067 |
-| clock-pin slew, TT | 60 ps | 71.7 ps at 2 pins | sign-off, commit d0d9067 |
-| port-register skew | 41.7 ps (sign-off), 30 ps (plan) | 54.3 ps at one register | sign-off, commit d0d9067 |
-| power | reported | 178.5 mW on the bench workload, 140.6 mW of it in the macros (estimate) | sign-off, commit d0d9067 |
-| IR drop | 3% per rail | not measured: 319 trunk cells had no supply net | sign-off, commit d0d9067 |
-| BIST on the final netlist | passes | passes in the sign-off gate-level runs | sign-off gatesim, commit d0d9067 |
+| core clock, SS 0.63 V 100 C, 5% OCV | 833.3 ps | setup slack -31.7 ps at SS on extracted wires (23 endpoints); -8.6 ps at placement | sign-off of run "Second full pass", commit d1e791f; placement from the CI run of d1e791f |
+| hold, SS, TT and FF | 0 ps | -9.1 ps at FF (2 endpoints); SS and TT met | sign-off, run "Second full pass" |
+| sustained cell reads | 1.5 a cycle | 1.5 (all-conflict and mixed patterns) | sign-off bench, run "First full pass" |
+| request to first beat | at most 9 cycles | 8 at most | sign-off bench, run "First full pass" |
+| cells at synthesis | at most 1.5 x the planned cells | 45,799 logic cells, 49,052 in all (size passes) | sign-off, run "Second full pass" |
+| starting utilization | 48% | 49.4% of the core after routing on the first pass | sign-off placement, run "First full pass" |
+| SLVT share | at most 25% | 15.2% at synthesis; not yet measured on a final database | synthesis, commit e0027ba |
+| memory path margin | 83 ps | 223 ps into macros, 431 ps from macros, at placement (estimate); not yet measured on a final database | run "First placement" |
+| routing and DRC | clean | 0 router violations, 0 deck violations | sign-off, run "Second full pass" |
+| LVS | clean | passes (pins traced; the kit has no LVS deck) | sign-off, run "Second full pass" |
+| electrical | Liberty's limits | slew up to 27 ps over 320 ps at 12 pins (SS) | sign-off, run "Second full pass" |
+| clock-pin slew, TT | 60 ps | 71.7 ps at 2 pins on the first pass | sign-off, run "First full pass" |
+| port-register skew | 41.7 ps (sign-off), 30 ps (plan) | 54.3 ps at one register on the first pass | sign-off, run "First full pass" |
+| power | reported | 178.5 mW on the bench workload, 140.6 mW of it in the macros (estimate) | sign-off, run "First full pass" |
+| IR drop | 3% per rail | 8.0% (VDD), 9.2% (VSS) | sign-off, run "Second full pass" |
+| BIST on the final netlist | passes | passes in the sign-off gate-level runs | sign-off gatesim, run "Second full pass" |
 | scan shift on the final netlist | passes | 24 chains of 378 to 379 flops shift | own check, run "First full pass" |
 
 Timing that rests on the fakeram macro views is an estimate, since the kit gives one typical view of the
