@@ -80,6 +80,43 @@ misses in the stage report are AXI read-address inputs into ``u_regs.read_word``
 less); the report names no others. 26 pins are over the 320 ps slew limit at SS, at most by 27 ps; the
 worst are scan-input and capture nets of bank 1.
 
+Own checks
+----------
+
+Run: ``make own-checks`` on this pass's final database, netlist and SPEF, with ``CHECK_REQUIRE_TREE=1``,
+in the same worktree, while the sign-off run went on (``make signoff`` runs them again after it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+   * - scan shift
+     - pass
+     - 24 chains of 377 to 380 flops shift (0.8% apart, limit 5%)
+   * - four-state
+     - pass
+     - no unknown control output after both resets
+   * - memory-path margin
+     - pass
+     - 153.3 ps into macro inputs, 535.5 ps from read data, limit 83.3 ps
+   * - SLVT share
+     - pass
+     - 14.8% of 65,137 standard cells, limit 25%
+   * - utilization
+     - pass
+     - 47.26% at the start (target 48 +/- 1), 49.48% now
+   * - port-register skew
+     - fail
+     - 48.3 ps from the mean at ``gen_bank[7].u_bank.row_read_q[4]`` (shift, slow), limit 30 ps
+   * - macro observation
+     - pass
+     - 3,036 of 3,036 macro input pins observed
+   * - BIST on the netlist
+     - pass
+     - 4 of 4 runs, 3 with an injected fault found at its macro and row
+
 The layout picture of this pass, signal layers M2 to M7 over the macro row:
 
 .. image:: images/r07_second_route.png
