@@ -156,3 +156,7 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - 0 (router)
      - 9,057.9
      - Second full pass
+
+``runs/signoff.csv`` holds the main figures of the second full pass; ``signoff run --record`` wrote it
+(through ``make signoff SIGNOFF_FLAGS=--record``), and the sign-off's record check compares later runs
+with it.

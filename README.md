@@ -15,7 +15,8 @@ no routing or DRC violation; its sign-off run failed on setup and hold slack, cl
 register's skew, port buffers, supply pins of the clock trunk, one crossing, the unused register-map bits
 and the missing record. The second full pass (run "Second full pass", commit d1e791f) carries the flow
 changes for each of these and a timing ECO on the routed database; setup and hold still miss after it
-(-31.7 ps and -9.1 ps on the flow's own extraction). `signoff/pending` lists what is open.
+(-31.7 ps and -9.1 ps), and the sign-off run (23 checks passed) fails on slack, clock-pin slew at two pins,
+slew at a few ECO nets and IR drop. `signoff/pending` lists what is open, with the causes.
 
 **RTL freeze.** The RTL is frozen at commit f493cf1, the last RTL change. The outline is fixed from the 48%
 starting utilization: core 597.888 x 136.080 um (81,361 um2), die 602.208 x 140.400 um (84,550 um2), and
@@ -31,18 +32,19 @@ a review or a failing test, recorded in `runs/`. Coverage (100% of lines and bra
 | sustained cell reads | 1.5 a cycle | 1.5 (all-conflict and mixed patterns) | sign-off bench, run "First full pass" |
 | request to first beat | at most 9 cycles | 8 at most | sign-off bench, run "First full pass" |
 | cells at synthesis | at most 1.5 x the planned cells | 45,799 logic cells, 49,052 in all (size passes) | sign-off, run "Second full pass" |
-| starting utilization | 48% | 49.4% of the core after routing on the first pass | sign-off placement, run "First full pass" |
-| SLVT share | at most 25% | 15.2% at synthesis; not yet measured on a final database | synthesis, commit e0027ba |
-| memory path margin | 83 ps | 223 ps into macros, 431 ps from macros, at placement (estimate); not yet measured on a final database | run "First placement" |
+| starting utilization | 48% | 47.26% at the start, 49.48% after routing | own check, run "Second full pass" |
+| SLVT share | at most 25% | 14.8% of 65,137 cells | own check, run "Second full pass" |
+| memory path margin | 83 ps | 153.3 ps into macros, 535.5 ps from read data (macro views are typical only) | own check, run "Second full pass" |
 | routing and DRC | clean | 0 router violations, 0 deck violations | sign-off, run "Second full pass" |
 | LVS | clean | passes (pins traced; the kit has no LVS deck) | sign-off, run "Second full pass" |
 | electrical | Liberty's limits | slew up to 27 ps over 320 ps at 12 pins (SS) | sign-off, run "Second full pass" |
-| clock-pin slew, TT | 60 ps | 71.7 ps at 2 pins on the first pass | sign-off, run "First full pass" |
-| port-register skew | 41.7 ps (sign-off), 30 ps (plan) | 54.3 ps at one register on the first pass | sign-off, run "First full pass" |
+| clock-pin slew, TT | 60 ps | 83.2 ps at 2 pins | sign-off, run "Second full pass" |
+| port-register skew | 41.7 ps (sign-off), 30 ps (plan) | within 41.7 ps in sign-off; 48.3 ps in the own check (shift, slow) | sign-off and own check, run "Second full pass" |
 | power | reported | 178.5 mW on the bench workload, 140.6 mW of it in the macros (estimate) | sign-off, run "First full pass" |
 | IR drop | 3% per rail | 8.0% (VDD), 9.2% (VSS) | sign-off, run "Second full pass" |
-| BIST on the final netlist | passes | passes in the sign-off gate-level runs | sign-off gatesim, run "Second full pass" |
-| scan shift on the final netlist | passes | 24 chains of 378 to 379 flops shift | own check, run "First full pass" |
+| BIST on the final netlist | passes | passes in the sign-off gate-level runs; own check 4 of 4 runs, 3 injected faults found at their macro and row | sign-off gatesim and own check, run "Second full pass" |
+| scan shift on the final netlist | passes | 24 chains of 377 to 380 flops shift | own check, run "Second full pass" |
+| macro inputs observed | all | 3,036 of 3,036 | own check, run "Second full pass" |
 
 Timing that rests on the fakeram macro views is an estimate, since the kit gives one typical view of the
 macro.
