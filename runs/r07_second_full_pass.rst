@@ -80,6 +80,40 @@ misses in the stage report are AXI read-address inputs into ``u_regs.read_word``
 less); the report names no others. 26 pins are over the 320 ps slew limit at SS, at most by 27 ps; the
 worst are scan-input and capture nets of bank 1.
 
+Sign-off
+--------
+
+Verdict SIGNOFF FAIL, 23 checks passed; failed: slack, clocks, electrical, ir. Lock was not applicable in
+the worktree, which has no locked limits beside it; the main checkout's run of the lock check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - slack, setup func and bist, SS
+     - -31.7 ps, 23 endpoints
+     - route-select registers ``route1_capture_q`` of banks 0 and 1 to ``u_align1.cell_data``
+   * - slack, hold, FF (all modes)
+     - -9.1 ps, 2 endpoints (``gen_bank[10].u_bank.row_read_q[0]`` to a scan input in bank 4)
+     - nets that the ECO timed on placement estimates
+   * - clocks, clock-pin slew at TT
+     - 83.2 ps against 60 ps at 2 pins (``gen_bank[9].u_bank.capture_q[163]``)
+     - not among the drivers that the ECO's slow-corner reading found over 45 ps
+   * - electrical, slew
+     - 12 pins at SS, 14 at FF, at most 347 ps against 320 ps
+     - scan-input and capture nets that the ECO's routes lengthened
+   * - ir
+     - 8.0% on VDD, 9.2% on VSS, against 3%
+     - already 2.7% at the best-fed cell: M8 and M9 straps of 1.6 um at a 25 um pitch with one 1.6 um feed
+       point a bump (22 for VSS) are too thin for 178 mW
+
+Passed now and not on the first pass: structure (the unused register-map bits listed), grid (the trunk on
+its supplies), crossings (the synchronizer's second stage after its first in the chain) and the port
+skew in clocks (within 41.7 ps). Power 178.5 mW on the bench workload. The record check's figures were
+written to ``runs/signoff.csv`` by this run.
+
 Own checks
 ----------
 
