@@ -107,11 +107,11 @@ the worktree, which has no locked limits beside it; the main checkout's run of t
    * - ir
      - 8.0% on VDD, 9.2% on VSS, against 3%
      - already 2.7% at the best-fed cell: M8 and M9 straps of 1.6 um at a 25 um pitch with one 1.6 um feed
-       point a bump (22 for VSS) are too thin for 178 mW
+       point a bump (22 for VSS) are too thin for 179 mW
 
 Passed now and not on the first pass: structure (the unused register-map bits listed), grid (the trunk on
 its supplies), crossings (the synchronizer's second stage after its first in the chain) and the port
-skew in clocks (within 41.7 ps). Power 178.5 mW on the bench workload. The record check's figures were
+skew items of clocks. Power 178.9 mW on the bench workload, 140.6 mW of it in the macros (estimate). The record check's figures were
 written to ``runs/signoff.csv`` by this run.
 
 Own checks
