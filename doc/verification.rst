@@ -83,4 +83,8 @@ the drivers of such pins (see the runs).
 What ran on the final netlist of the first full pass (run "First full pass"): ``signoff``'s bench on the
 final netlist (gatesim, 24 of 24 runs, BIST among them), the scan shift through all 24 chains and the
 four-state simulation. The memory-margin, SLVT, utilization, port-skew, macro-observation and
-BIST-netlist checks and their fault runs did not run on that pass.
+BIST-netlist checks and their fault runs did not run on that pass. On the second full pass (run "Second
+full pass") all eight own checks ran on the final database and netlist; all pass but the port-register
+skew (48.3 ps against 30 ps). Their runs on damaged inputs found that moving bank 0's row address
+registers no longer hurt the memory-path margin on a routed database, whose wires stay in place; that
+damage is now a chain of buffers ahead of the registers' loads.

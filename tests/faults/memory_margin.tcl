@@ -2,10 +2,10 @@ read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Bank 0's row address registers each get a chain of twelve buffers ahead of their loads, as a
+# Bank 0's row address registers each get a chain of forty buffers ahead of their loads, as a
 # misrouted or over-buffered address would, so their paths to the macro's addr_in pins lose some
-# 200 ps at the slow corner. Moving the registers instead changed nothing on a routed database,
-# whose wires stay where they were.
+# 700 ps at the slow corner. Moving the registers instead changed nothing on a routed database,
+# whose wires stay where they were, and twelve buffers took only 208 ps of its 453 ps there.
 set buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set damaged 0
 foreach inst [$block getInsts] {
@@ -21,10 +21,10 @@ foreach inst [$block getInsts] {
     set previous [odb::dbNet_create $block "fault_delay_${damaged}_0"]
     $output connect $previous
     lassign [$inst getLocation] x y
-    for {set index 1} {$index <= 12} {incr index} {
+    for {set index 1} {$index <= 40} {incr index} {
         set cell [odb::dbInst_create $block $buffer "fault_delay_${damaged}_buffer_$index"]
         [$cell findITerm A] connect $previous
-        if {$index < 12} {
+        if {$index < 40} {
             set previous [odb::dbNet_create $block "fault_delay_${damaged}_$index"]
         } else {
             set previous $net
@@ -38,5 +38,5 @@ foreach inst [$block getInsts] {
 if {$damaged == 0} {
     error "no command row register of bank 0"
 }
-puts "damaged: $damaged command row registers of bank 0 delayed by twelve buffers each"
+puts "damaged: $damaged command row registers of bank 0 delayed by forty buffers each"
 write_db $::env(DAMAGED_ODB)
