@@ -151,6 +151,16 @@ in the same worktree, while the sign-off run went on (``make signoff`` runs them
      - pass
      - 4 of 4 runs, 3 with an injected fault found at its macro and row
 
+Runs on damaged inputs (``make check-own-faults`` on this pass's final database and netlist, after the
+memory-margin damage was replaced by a buffer chain in commit 1ee5611): every one of the nine runs was
+rejected, each by its own check: scan shift (23 of 24 chains), four-state (93 unknown values), macro
+observation (twice: a buffered macro input, an observation output read outside scan), BIST on the netlist
+(1 of 4 runs), memory margin (-335.7 ps, 16 pins), SLVT (75.0%), port skew (78.6 ps) and utilization (the
+floorplan set for 55%). Inside ``make signoff`` the fault runs had stopped at the memory-margin run: its old
+damage, moving bank 0's row address registers, left a routed database's margin at 453.1 ps, and a first
+chain of twelve buffers left it at 245.0 ps, both accepted. These fault runs time the database without
+the SPEF, which is why their baseline margin differs from the own check's 153.3 ps.
+
 The layout picture of this pass, signal layers M2 to M7 over the macro row:
 
 .. image:: images/r07_second_route.png

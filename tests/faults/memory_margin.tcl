@@ -5,7 +5,7 @@ set db [ord::get_db]
 # Bank 0's row address registers each get a chain of forty buffers ahead of their loads, as a
 # misrouted or over-buffered address would, so their paths to the macro's addr_in pins lose some
 # 700 ps at the slow corner. Moving the registers instead changed nothing on a routed database,
-# whose wires stay where they were, and twelve buffers took only 208 ps of its 453 ps there.
+# whose wires stay where they were, and twelve buffers left 245 ps of its 453 ps there.
 set buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set damaged 0
 foreach inst [$block getInsts] {
