@@ -39,8 +39,8 @@ a review or a failing test, recorded in `runs/`. Coverage (100% of lines and bra
 | LVS | clean | passes (pins traced; the kit has no LVS deck) | sign-off, run "Second full pass" |
 | electrical | Liberty's limits | slew up to 27 ps over 320 ps at 12 pins (SS) | sign-off, run "Second full pass" |
 | clock-pin slew, TT | 60 ps | 83.2 ps at 2 pins | sign-off, run "Second full pass" |
-| port-register skew | 41.7 ps (sign-off), 30 ps (plan) | within 41.7 ps in sign-off; 48.3 ps in the own check (shift, slow) | sign-off and own check, run "Second full pass" |
-| power | reported | 178.5 mW on the bench workload, 140.6 mW of it in the macros (estimate) | sign-off, run "First full pass" |
+| port-register skew | 41.7 ps (sign-off), 30 ps (plan) | sign-off's port-skew items pass (its figure reads 48.3 ps); the own check reads 48.3 ps against 30 ps (shift, slow) | sign-off and own check, run "Second full pass" |
+| power | reported | 178.9 mW on the bench workload, 140.6 mW of it in the macros (estimate) | sign-off, run "Second full pass" |
 | IR drop | 3% per rail | 8.0% (VDD), 9.2% (VSS) | sign-off, run "Second full pass" |
 | BIST on the final netlist | passes | passes in the sign-off gate-level runs; own check 4 of 4 runs, 3 injected faults found at their macro and row | sign-off gatesim and own check, run "Second full pass" |
 | scan shift on the final netlist | passes | 24 chains of 377 to 380 flops shift | own check, run "Second full pass" |
