@@ -274,7 +274,11 @@ dict for {leaf entry_sinks} $leaves {
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
 
+# The target is the latest leaf mean of the first round and stays fixed. On the third full pass each
+# round aimed at the new latest mean, which the rounded buffer counts of the round before had pushed
+# later, so the target rose from 472.6 to 501.7 ps in four rounds and every leaf followed it.
 set tolerance 10.0
+set target ""
 for {set round 1} {$round <= 4} {incr round} {
     set means {}
     dict for {leaf entry_sinks} $leaves {
@@ -282,10 +286,13 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set latest [tcl::mathfunc::max {*}[dict values $means]]
     set earliest [tcl::mathfunc::min {*}[dict values $means]]
-    puts [format "clock tree: round %d, leaf means %.1f to %.1f ps" $round $earliest $latest]
+    if {$target eq ""} {
+        set target $latest
+    }
+    puts [format "clock tree: round %d, leaf means %.1f to %.1f ps, target %.1f ps" $round $earliest $latest $target]
     set delayed 0
     dict for {leaf entry_sinks} $leaves {
-        set gap [expr {$latest - [dict get $means $leaf]}]
+        set gap [expr {$target - [dict get $means $leaf]}]
         if {$gap > $tolerance} {
             incr delayed [delay_entry [lindex $entry_sinks 0] $gap]
         }
