@@ -73,28 +73,86 @@ proc clock_port {net} {
     return ""
 }
 
-# SCAN FLOPS IN PLACEMENT ORDER
-# Flops are ordered along a loop that runs east through the south half of the block and back west
-# through the north half, with the axi_clk domain first. Chain k takes every 24th flop from the
-# k-th on, so every chain starts and ends at the west edge, where its ports are, and consecutive
-# members of a chain stay close. Chain lengths differ by one flop at most.
+# CLOCK LEAVES
+# The clock tree stage gives each bank channel and the west region a tap of its own, and each clock
+# gate a tree of its own. A flop's leaf is its clock gate, or else the column of the nearest tap, found
+# here the same way from the macros; flops of axi_clk form one leaf.
 set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set west_end [$core xMax]
+set channel_halves {}
+foreach inst [$block getInsts] {
+    if {[regexp {gen_bank\\?\[(\d+)\\?\]\.u_bank\.u_ram_(lo|hi)\.u_macro$} [$inst getName] -> bank half]} {
+        dict set channel_halves $bank $half [$inst getBBox]
+    }
+}
+set column_xs {}
+dict for {bank halves} $channel_halves {
+    set west_macro [dict get $halves lo]
+    set east_macro [dict get $halves hi]
+    set west_end [expr {min($west_end, [$west_macro xMin])}]
+    lappend column_xs [expr {([$west_macro xMax] + [$east_macro xMin]) / 2.0}]
+}
+lappend column_xs [expr {([$core xMin] + $west_end) / 2.0}]
+set column_xs [lsort -real $column_xs]
+if {[llength $column_xs] < 2} {
+    error "scan stitch: no bank macros found for the clock columns"
+}
+
+proc column_of {x} {
+    set best 0
+    set index 0
+    foreach column_x $::column_xs {
+        if {abs($column_x - $x) < abs([lindex $::column_xs $best] - $x)} {
+            set best $index
+        }
+        incr index
+    }
+    return $best
+}
+
+proc clock_gate_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return ""
+}
+
+# SCAN FLOPS IN LEAF ORDER
+# Flops are ordered along a loop that runs east through the south half of the block and back west
+# through the north half, with the axi_clk domain first. Along the loop they are grouped by clock
+# column, and within a column by leaf, so that a shift path mostly joins two flops of one leaf: on the
+# third full pass, chains ordered by position alone crossed leaves at most steps, and the clock tree
+# stage put 845 hold buffers on shift paths. Chain k takes every 24th flop from the k-th on, so every
+# chain starts and ends at the west edge, where its ports are, and consecutive members of a chain stay
+# close. Chain lengths differ by one flop at most.
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set loop_length [expr {2 * [$core xMax]}]
+set column_count [llength $column_xs]
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
-    set domain [clock_port [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set domain [clock_port $clock_net]
     if {$domain eq ""} {
         error "no clock port found for [$inst getName]"
     }
     lassign [$inst getLocation] x y
-    set along [expr {$y < $middle ? $x : $loop_length - $x}]
-    lappend flops [list [expr {$domain eq "axi_clk" ? 0 : 1}] $along $inst $domain]
+    set south [expr {$y < $middle}]
+    set along [expr {$south ? $x : $loop_length - $x}]
+    set column [column_of [expr {($x + [[$inst getMaster] getWidth] / 2.0)}]]
+    set column_rank [expr {$south ? $column : 2 * $column_count - 1 - $column}]
+    set gate [clock_gate_of $clock_net]
+    set leaf [expr {$domain eq "axi_clk" ? "axi" : ($gate ne "" ? $gate : "column$column")}]
+    lappend flops [list [expr {$domain eq "axi_clk" ? 0 : 1}] $along $inst $domain $column_rank $leaf]
 }
 set flops [lsort -integer -index 1 $flops]
+set flops [lsort -index 5 $flops]
+set flops [lsort -integer -index 4 $flops]
 set flops [lsort -integer -index 0 $flops]
 set count [llength $flops]
 puts "scan stitch: $count flops into $chains chains"
@@ -178,6 +236,7 @@ foreach member $flops {
 }
 
 set lockups 0
+set leaf_crossings 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set members [dict get $chain_members $chain]
     set length [llength $members]
@@ -193,8 +252,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_domain [lindex $members 0 3]
     set previous_clock ""
 
+    set previous_leaf ""
     foreach member $members {
-        lassign $member order along inst domain
+        lassign $member order along inst domain column_rank leaf
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+            incr ::leaf_crossings
+        }
+        set previous_leaf $leaf
         # A lockup latch, open while the launching clock is low, joins two domains in one chain.
         if {$domain ne $previous_domain} {
             set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] "scan_lockup_$chain"]
@@ -240,6 +304,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts "scan stitch: chain $chain has $length flops"
 }
 puts "scan stitch: $lockups lockup latches"
+puts "scan stitch: [expr {$count - $chains}] shift paths between flops, $leaf_crossings of them between two clock leaves"
 
 # UNUSED CONSTANTS
 # The scan outputs were tied low before stitching, and those ties are now left without a load.
