@@ -31,8 +31,12 @@ def main():
     print(f"macros               {macros}")
     for vt, name in (("L", "LVT"), ("R", "RVT"), ("SL", "SLVT")):
         print(f"{name:<20} {by_vt[vt]} ({100.0 * by_vt[vt] / total:.1f}%)")
+    # The SLVT limit of the requirements counts the cells of the delivered netlist, and the own SLVT
+    # check judges it on the final database, where the tree, hold and repair buffers are counted too
+    # (22.8% here gave 14.8% there on the third full pass). The share of the mapped netlist is
+    # reported, and only flagged.
     if 100.0 * by_vt["SL"] / total > 25.0:
-        sys.exit("SLVT share above 25%")
+        print("SLVT share above 25% in the mapped netlist; the limit is judged on the final netlist")
 
 
 if __name__ == "__main__":
