@@ -107,11 +107,23 @@ proc repair_round {round spef} {
 
     # The margins cover the difference between this extraction and sign-off's at hold, and keep
     # setup from giving back what the hold buffers took. The slew and capacitance margins repair
-    # the nets that the last round's routes lengthened.
+    # the nets that the last round's routes lengthened. On the third full pass the second round saw
+    # hold met by 5.1 ps on its estimates and sign-off then read -7.4 ps at the fast corner on port
+    # inputs, so the second round repairs hold to 10 ps.
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 5 -repair_tns 100
-    repair_timing -hold -hold_margin 5
+    set hold_margin [expr {$round == 1 ? 5 : 10}]
+    repair_timing -hold -hold_margin $hold_margin
+
+    # Shift: func holds scan_en at 0, so the paths from scan_en were repaired by no stage after the
+    # clock tree, and sign-off read -8.7 ps in shift at one SE pin on the third full pass. With
+    # scan_en free, the hold repair also sees its paths (the shift mode's own constraints keep the
+    # same port budgets at hold); setup was repaired above with scan_en held.
+    unset_case_analysis [get_ports scan_en]
+    summary "shift$round"
+    repair_timing -hold -hold_margin $hold_margin
+    set_case_analysis 0 [get_ports scan_en]
     summary "repair$round"
 
     set locked {}
