@@ -281,7 +281,25 @@ exited 1 on that and on the port-skew check. The script was fixed after the rele
 ``make check-own-faults`` was started again at that commit on the same database; its result is below if it
 finished in this session. The views check's two fault runs were rejected when the check was written.
 
-At commit time seven of the fault runs had been rejected as they must be (scan shift, four-state, both macro-observation faults, BIST on the netlist, memory margin, SLVT); the port-skew, utilization and two views fault runs were still running and are not recorded here.
+That run (``make check-own-faults`` at 460dfc9 on this pass's final database and netlist, absolute paths so
+that no flow stage was remade) finished in the next session: every one of the eleven checks rejected its
+damaged input, with these readings (the summary keeps one line a check, so the second macro-observation
+and views faults show in place of the first):
+
+.. code-block:: text
+
+   scan_shift      23 of 24 chains shift, 390 to 392 flops (0.5% apart, limit 5%)   FAIL
+   four_state      93 unknown control output values after both resets at 4 cycles   FAIL
+   macro_observe   3036 of 3036 macro input pins observed at their own net, 1 observation outputs read outside scan   FAIL
+   bist_netlist    1 of 4 BIST runs pass on the netlist at 0.8333 ns, 22 macros read over AXI4-Lite, 0 injected faults read back at their first failing row   FAIL
+   memory_margin   worst slack -327.6 ps into macro inputs, 549.6 ps from read data, limit 83.3 ps, 16 pins under it   FAIL
+   slvt            SLVT 74.1% of 62888 standard cells, limit 25%   FAIL
+   port_skew       worst port register 78.4 ps from its clock's mean in func and bist, limit 30 ps, at u_packer0.eg_valid (func, slow)   FAIL
+   utilization     starting utilization 47.32% (set 55.0%, target 48 +/- 1), now 49.42%   FAIL
+   views           1 disagreement on 3315 signal pins in the LEF (602.208 x 140.400 um), 3 Liberty files and 2 netlists   FAIL
+
+The make target ended with "every check rejected its damaged input"; the fast-model views fault was
+rejected for its own cause (``bist_start is output``).
 
 Not done in this pass
 ---------------------
