@@ -119,13 +119,10 @@ proc repair_round {round spef} {
     # Shift: func holds scan_en at 0, so the paths from scan_en were repaired by no stage after the
     # clock tree, and sign-off read -8.7 ps in shift at one SE pin on the third full pass. With
     # scan_en free, the hold repair also sees its paths (the shift mode's own constraints keep the
-    # same port budgets at hold); setup was repaired above with scan_en held. Timed at the func
-    # period, every scan_en path misses setup by up to 4.5 ns, which shift's 10 ns does not, and on
-    # the fourth full pass the repair refused its one hold miss for that (RSZ-0064), so setup
-    # violations are allowed here. The func paths were repaired to the same margin just before.
+    # same port budgets at hold); setup was repaired above with scan_en held.
     unset_case_analysis [get_ports scan_en]
     summary "shift$round"
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    repair_timing -hold -hold_margin $hold_margin
     set_case_analysis 0 [get_ports scan_en]
     summary "repair$round"
 
