@@ -108,7 +108,10 @@ $(eval $(call stage,5_2_route,5_1_grt,detail_route,,))
 # The timing ECO on the routed database repairs at all three of sign-off's corners.
 ROUTED_ENV := STAGE_CORNERS="slow typical fast" DONT_USE_CELLS="$(FLOW_DONT_USE)"
 $(eval $(call stage,5_3_eco,5_2_route,eco,$(LATE_INPUTS) $(FLOW_SCRIPTS)/extract_spef.tcl $(FLOW_SCRIPTS)/eco_clock.tcl,$(ROUTED_ENV)))
-$(eval $(call stage,6_1_fill,5_3_eco,fill,,))
+# The last ECO repairs what a new extraction of the ECO's result still shows, with shift-mode hold
+# allowed to break setup at the func period (see eco_last.tcl).
+$(eval $(call stage,5_4_eco_last,5_3_eco,eco_last,$(LATE_INPUTS) $(FLOW_SCRIPTS)/extract_spef.tcl $(FLOW_SCRIPTS)/eco.tcl,$(ROUTED_ENV)))
+$(eval $(call stage,6_1_fill,5_4_eco_last,fill,,))
 $(eval $(call stage,final,6_1_fill,final,$(LATE_INPUTS),$(ROUTED_ENV)))
 
 # GDS
