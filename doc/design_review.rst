@@ -117,3 +117,25 @@ R11 and R12. Every fix below is in the plan and the interface specification, and
      - serious
      - 16 copies of each route-select capture register in every bank, one for each group of 16 chain bits.
      - bench, coverage and mutants on the new RTL, sign-off's ``slack`` check on the run record "Third full pass"
+   * - R15
+     - One BIST enable register drives every bank's write-data selects
+     - On the third full pass ``broadcast_active_q`` at the centre reached the write-data registers of bank
+       8 through buffers of fan-out 56 to 77 and missed setup by 26.8 ps at SS in ``func`` and ``bist``.
+     - serious
+     - The sequencer's enable and data bit are registered again in every bank in the same cycle as the
+       central broadcast registers, so each bank's selects hang on a register beside them.
+     - bench, coverage and mutants on the new RTL, sign-off's ``slack`` check on the run record "Fourth full
+       pass"
+   * - R16
+     - Clock tree balanced to a moving target, and shift paths between leaves
+     - On the third full pass the tree's balancing rounds aimed at each round's latest leaf, which the
+       rounded delays of the round before had made later, so every leaf followed it to about 500 ps; the
+       scan chains, stitched by position alone, joined flops of two clock leaves at 3,519 of 9,369 steps,
+       and the tree stage put 7,743 hold buffers in, 845 of them on shift paths. The routed ECO then found
+       bank 0's whole write-data leaf 44 to 57 ps early and gave each of its 256 registers a delay buffer.
+     - minor
+     - The balancing target is the first round's latest leaf mean; scan flops are stitched in clock-leaf
+       order; the ECO delays a gated leaf whose registers are all early at its clock gate, and single port
+       registers from 27 ps early, against the plan's 30 ps.
+     - ``make hold-classes`` and ``make clock-insertion`` on the tree stage, the own port-skew check on the
+       run record "Fourth full pass"

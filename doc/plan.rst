@@ -259,12 +259,21 @@ Clock tree
 ^^^^^^^^^^
 
 ``clk`` enters at the south centre and feeds a placed trunk running east and west, with a tree below each
-tap. The macro clock pins hang on taps about 60 ps ahead of their channel's registers. This meets the macros'
+tap. Each column buffer drives the column's register tap, its clock gates and its macro buffer; leaves that
+arrive early are delayed at their entry until their mean register arrival is within 10 ps of the latest
+leaf's, measured once before any delay is added. The macro clock pins hang on taps about 60 ps ahead of their channel's registers. This meets the macros'
 50 ps input hold by skew instead of delay chains, and the read data gets the same time back on its capture
 path. Port registers sit within 30 ps of the mean arrival in ``func`` and ``bist``, which is the budget of
 the functional port paths at 1.2 GHz and is held by the project's own port-skew check. In ``shift`` every flop
 is a port register of ``scan_in`` or ``scan_out`` and the period is 10 ns, so those registers are held by
-sign-off's port-skew item alone, against its own limit.
+sign-off's port-skew item alone, against its own limit. The routed tree is checked again in the ECO: a clock
+gate whose registers are all port registers and all early gets delay at its clock pin, and a single port
+register more than 27 ps early (the 30 ps budget less the 10% by which the ECO's reading runs above
+sign-off's) gets delay at its own clock pin.
+
+The scan chains are stitched in clock-leaf order: along the stitch loop the flops are grouped by the column
+whose tap clocks them and by clock gate, so that most shift paths join two flops of one leaf and need no
+hold delay for the skew between leaves.
 
 Margins
 -------
@@ -296,6 +305,9 @@ Test
 BIST runs March C- on all macros at once at 1.2 GHz. Its multiplexers sit in front of the command and
 write-data registers and its comparators behind the capture registers, so every functional macro pin is
 driven by a register and read into one. Results travel to the register file through pipeline registers.
+The sequencer's command reaches the banks through one register stage; its enable and data bit are
+registered in every bank, in the same cycle, so that no single register drives the write-data selects of
+all banks across the strip.
 
 Scan is full, in 24 chains within 5% of one another in length, swapped and stitched by our own scripts after
 placement, since the flow's scan replacement fails on this kit. A macro is a black box to test, so each

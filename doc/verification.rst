@@ -102,3 +102,11 @@ port-register skew, which now judges ``func`` and ``bist`` against the plan's 30
 pass, when no tree is built. The new views check compares the LEF, the three timing models and both
 netlists with the pin order, the RTL's directions and the frozen outline, and its two fault runs (a LEF
 without ``rd1_valid``, a fast model with ``bist_start`` as an output) were rejected when it was written.
+The fault runs of the third pass's database were run to the end in the next session: all eleven rejected
+their damaged inputs.
+
+On the fourth full pass (run "Fourth full pass") the nine own checks ran on the final database, netlist
+and views beside the sign-off run. All pass but the port-register skew, 43.3 ps against 30 ps at the fast
+corner on bank 9's write-data leaf, which lies after the mean. All eleven fault runs rejected their damaged
+inputs. The RTL change of that pass (a broadcast register copy in every bank) passed bench, coverage and
+mutants with the same three control survivors as before.

@@ -186,7 +186,17 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - 0 (sign-off's checker)
      - 9,002.4
      - Third full pass
+   * - N = 10, per-bank broadcast copies, fixed balancing target, leaf-order scan, gated-leaf clock ECO
+     - d0f5009 to 06491d0
+     - final, GDS, sign-off
+     - -0.7
+     - -0.7
+     - +6.0 (func); -12.6 (shift)
+     - 0
+     - 0 (sign-off's checker)
+     - 9,135.5
+     - Fourth full pass
 
-``runs/signoff.csv`` holds the main figures of the third full pass; ``signoff run --record`` wrote it
+``runs/signoff.csv`` holds the main figures of the fourth full pass; ``signoff run --record`` wrote it
 (through ``make signoff SIGNOFF_FLAGS=--record``), and the sign-off's record check compares later runs
 with it.

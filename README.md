@@ -8,68 +8,79 @@ reads a cycle for any bank pattern. Byte packers place the cells on two 256-bit 
 has AXI4-Lite registers, March C- memory BIST and full scan. It is one flat level, `masirah_ere`, in ASAP7 at
 1.2 GHz.
 
-![Layout of run "Third full pass": macro row, cell density by region, clk trunk](runs/images/layout_overview.png)
+![Layout of run "Fourth full pass": macro row, cell density by region, clk trunk](runs/images/layout_overview.png)
 
-The picture shows the final database of run "Third full pass" (commit b7a9e78): the row of 22 macros, the
+The picture shows the final database of run "Fourth full pass" (flow of commit 06491d0): the row of 22 macros, the
 16 um channels between each macro pair, the cell bands south and north of the row, and the `clk` trunk with
 its column, tap and macro buffers in red. `make readme-image` draws it.
 
-**Status: not signed off.** The third full pass (run "Third full pass", commit f21d2bc for the flow, release
-commit b7a9e78) closes IR drop (1.99% on VDD and 2.37% on VSS against 3%, from 8.0% and 9.2%) and the
-route-select setup paths, and routes with no violation in sign-off's checker. Setup still misses by 26.8 ps
-at SS on the broadcast into bank 8's write-data registers, hold by 7.4 ps at FF (26 endpoints) and by 8.7 ps
-at one scan-enable endpoint in shift, and one observation net's slew is over the limit. `signoff/pending`
-lists each open item with its figure, cause and attempts, and the release section below gives the verdict.
+**Status: not signed off.** The fourth full pass (run "Fourth full pass", flow of commit 06491d0) closes
+the broadcast setup paths (per-bank register copies), hold in ``func`` and ``bist`` at every corner, slew, and
+the router's stuck violations, and cuts the clock tree's insertion delay and its hold buffers at the tree
+stage. Setup still misses by 0.7 ps at one BIST compare register, hold by 12.6 ps at one scan-enable
+endpoint in shift, clock-pin slew by 5.6 ps at one pin at TT, and port-register skew by 1.6 ps at FF on
+bank 9's write-data leaf, which also fails the plan's 30 ps in the own check. `signoff/pending` lists each
+open item with its figure, cause and attempts.
 
 **RTL freeze.** The RTL was frozen at commit f493cf1 with the outline fixed from the 48% starting
 utilization: core 597.888 x 136.080 um (81,361 um2), die 602.208 x 140.400 um (84,550 um2). The floorplan
-check holds the placed design to it, and the locked limits hold the die area to it. One RTL change came
-after the freeze, with its reason recorded: 16 copies of each route-select capture register (commit 6e488b7,
-run "Third full pass", design review row R14).
+check holds the placed design to it, and the locked limits hold the die area to it. Two RTL changes came
+after the freeze, with their reasons recorded: 16 copies of each route-select capture register (commit
+6e488b7, run "Third full pass", design review row R14), and a copy of the BIST broadcast enable and data
+registers in every bank (commit d0f5009, run "Fourth full pass", design review row R15).
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 833.3 ps | setup slack -26.8 ps at SS on extracted wires (49 endpoints, func and bist); +18.3 ps at placement | sign-off of run "Third full pass", release commit b7a9e78; placement from the CI run of f21d2bc |
-| hold, SS, TT and FF | 0 ps | -7.4 ps at FF (26 endpoints); -8.7 ps at SS and -7.3 ps at TT at one endpoint in shift | sign-off, run "Third full pass" |
-| sustained cell reads | 1.5 a cycle | 1.5 (all-conflict and mixed patterns) | sign-off bench, run "Third full pass" |
-| request to first beat | at most 9 cycles | 8 at most | sign-off bench, run "Third full pass" |
-| cells at synthesis | at most 1.5 x the planned cells | 48,262 (size passes) | sign-off size, run "Third full pass" |
-| die area | at most 84,551 um2 | 84,550 um2 (602.208 x 140.400 um) | sign-off goals, run "Third full pass" |
-| starting utilization | 48% | 47.32% at the start, 49.42% after routing | own check, run "Third full pass" |
-| 14.8% of 62,888 cells share | at most 25% | 14.8% of 62,888 cells | own check, run "Third full pass" |
-| memory path margin | 83 ps | 124.0 ps into macros, 543.8 ps from read data (macro views are typical only) | own check, run "Third full pass" |
-| routing and DRC | clean | 0 violations in sign-off's router checker, 0 deck violations | sign-off, run "Third full pass" |
-| LVS | clean | passes (pins traced; the kit has no LVS deck) | sign-off, run "Third full pass" |
-| electrical | Liberty's limits | slew up to 440 ps against 320 ps at 3 pins at SS (one observation net) | sign-off, run "Third full pass" |
-| clock-pin slew, TT | 60 ps | passes at every clock pin (83.2 ps at 2 pins on the second pass) | sign-off, run "Third full pass" |
-| port-register skew | 41.7 ps (sign-off), 30 ps in func and bist (plan) | sign-off's port-skew items pass; the own check reads 31.6 ps against 30 ps (func, slow) | sign-off and own check, run "Third full pass" |
-| power | reported | 179.7 mW on the bench workload (estimate, macro power from its Liberty plus 3 mW each) | sign-off, run "Third full pass" |
-| IR drop | 3% per rail | 1.99% (VDD), 2.37% (VSS) | sign-off, run "Third full pass" |
-| BIST on the final netlist | passes | passes in the sign-off gate-level runs (24 of 24 items); own check 4 of 4 runs, all 22 macros read over AXI4-Lite, 3 injected faults read back at their first failing row | sign-off gatesim and own check, run "Third full pass" |
-| scan shift on the final netlist | passes | 24 chains of 390 to 392 flops shift | own check, run "Third full pass" |
-| macro inputs observed | all | 3,036 of 3,036 | own check, run "Third full pass" |
-| hand-off views agree | pins, directions and outline | 0 disagreements on 3,315 signal pins between the LEF, the three timing models and the two netlists; the LEF has the frozen outline | own check, run "Third full pass" |
+| core clock, SS 0.63 V 100 C, 5% OCV | 833.3 ps | setup slack -0.7 ps at SS on extracted wires (1 endpoint, func and bist); +14.4 ps at placement | sign-off of run "Fourth full pass"; placement from the CI run of ae4dfcc |
+| hold, SS, TT and FF | 0 ps | met in func and bist at every corner; -12.6 ps at SS (-7.6 TT, -6.4 FF) at one endpoint in shift | sign-off, run "Fourth full pass" |
+| sustained cell reads | 1.5 a cycle | 1.5 (all-conflict and mixed patterns) | sign-off bench, run "Fourth full pass" |
+| request to first beat | at most 9 cycles | 8 at most | sign-off bench, run "Fourth full pass" |
+| cells at synthesis | at most 1.5 x the planned cells | 49,234 (size passes) | sign-off size, run "Fourth full pass" |
+| die area | at most 84,551 um2 | 84,550 um2 (602.208 x 140.400 um) | sign-off goals, run "Fourth full pass" |
+| starting utilization | 48% | 47.34% at the start, 49.58% after routing | own check, run "Fourth full pass" |
+| SLVT share | at most 25% | 16.3% of 65,138 cells | own check, run "Fourth full pass" |
+| memory path margin | 83 ps | 167.5 ps into macros, 538.9 ps from read data (macro views are typical only) | own check, run "Fourth full pass" |
+| routing and DRC | clean | 0 violations in sign-off's router checker, 0 deck violations | sign-off, run "Fourth full pass" |
+| LVS | clean | passes (pins traced; the kit has no LVS deck) | sign-off, run "Fourth full pass" |
+| electrical | Liberty's limits | every slew and capacitance limit met | sign-off, run "Fourth full pass" |
+| clock-pin slew, TT | 60 ps | 65.6 ps at 1 pin (`gen_bank[7].u_bank.command_row_q[0]`) | sign-off, run "Fourth full pass" |
+| port-register skew | 41.7 ps (sign-off), 30 ps in func and bist (plan) | 43.3 ps at FF (89 of 3,179 port registers over 41.7 ps, bank 9's write-data leaf); own check 43.3 ps against 30 ps | sign-off and own check, run "Fourth full pass" |
+| clock insertion, SS | reported | register clock pins 423.8 to 509.7 ps, mean 474.7 ps (mean 496.6 ps on the third pass) | `make clock-insertion` on the final database, run "Fourth full pass" |
+| power | reported | 180.1 mW on the bench workload (estimate, macro power from its Liberty plus 3 mW each) | sign-off, run "Fourth full pass" |
+| IR drop | 3% per rail | passes (the grid is the third pass's: 1.99% VDD, 2.37% VSS there) | sign-off, run "Fourth full pass" and run "Third full pass" |
+| BIST on the final netlist | passes | passes in the sign-off gate-level runs (24 of 24 items); own check 4 of 4 runs, all 22 macros read over AXI4-Lite, 3 injected faults read back at their first failing row | sign-off gatesim and own check, run "Fourth full pass" |
+| scan shift on the final netlist | passes | 24 chains of 392 to 394 flops shift | own check, run "Fourth full pass" |
+| macro inputs observed | all | 3,036 of 3,036 | own check, run "Fourth full pass" |
+| hand-off views agree | pins, directions and outline | 0 disagreements on 3,315 signal pins between the LEF, the three timing models and the two netlists; the LEF has the frozen outline | own check, run "Fourth full pass" |
 
 Timing that rests on the fakeram macro views is an estimate, since the kit gives one typical view of the
 macro.
 
 ## Closed and open
 
-Closed on the third full pass: clock-pin slew, IR drop (the grid's top was rebuilt for the bump map), the route-select
-setup paths (register copies), slew at the capture and scan-input nets of the second pass, routing and DRC,
-LVS, the hand-off views and their own check, and the BIST and scan results on the final netlist.
+Closed on the fourth full pass: the broadcast setup paths (a register copy of the BIST enable and data in
+every bank), hold in `func` and `bist` at every corner, slew on every net (the drivers of do-not-touch
+observation nets are upsized in the ECO), the router's stuck violations of the ECO, and the chase of the
+tree's balancing target (register clock mean 474.7 ps against 496.6 ps). On earlier passes: IR drop, the
+route-select paths, routing and DRC, LVS, the hand-off views and the BIST and scan results on the final
+netlist.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
-- setup -26.8 ps at SS on the broadcast from `broadcast_active_q` to bank 8's write-data registers;
-- hold -7.4 ps at FF (26 endpoints, worst from `wr_row[1]`) and -8.7 ps in `shift` at one `scan_en` endpoint;
-- slew up to 440 ps against 320 ps at one observation net;
-- the own port-skew check, 31.6 ps against the plan's 30 ps;
-- the clock tree itself: about 510 ps of insertion delay behind five or six trunk stages and 60 to 180 ps of
-  balancing delay at each tap, with 7,743 hold buffers at the clock tree stage, 6,620 of them on `wr_data`
-  (`make hold-classes`, `make clock-insertion`). The tree was not changed in this pass.
+- setup -0.7 ps at SS at one BIST compare register of bank 8;
+- hold -12.6 ps in `shift` at `scan_en` to `u_bist.start_pin_q/SE`, which the ECO's shift-mode repair
+  refused at the func period;
+- clock-pin slew 65.6 ps against 60 ps at TT at one pin;
+- port-register skew at FF, 43.3 ps against sign-off's 41.7 ps and the plan's 30 ps, on bank 9's
+  write-data leaf, which lies after the mean where the ECO's delays cannot reach it;
+- the clock tree's trunk (about 217 ps of five or six BUFx16f stages to the columns) and the hold buffers on
+  `wr_data`: the tree stage's count fell from 7,743 to 5,944, but the routed database needed 3,547 more in
+  the ECO (9,491 in all, against 8,097 on the third pass).
+
+A last ECO stage (`flow/scripts/eco_last.tcl`) for the setup and shift-hold endpoints was added after this
+pass; its own run is recorded when it has one.
 
 ## Tools
 
@@ -88,7 +99,7 @@ the flow through detailed placement with the constraint, floorplan and fault che
 `signoff run --early` on the placed database.
 
 `make signoff` builds everything from a clean checkout to the GDS (clock tree, global and detailed route,
-the two-round timing ECO on the routed database, fill, final database), writes the hand-off views, runs
+the two-round timing ECO on the routed database, the last ECO stage, fill, final database), writes the hand-off views, runs
 `signoff run signoff/masirah_ere.toml` in full, then the project's own checks on the final database, netlist
 and views and their runs on damaged inputs. `make signoff SIGNOFF_FLAGS=--record` also renews
 `runs/signoff.csv`. On 8 threads the flow takes about two and a half hours and the sign-off run about one.
