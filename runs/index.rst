@@ -196,7 +196,17 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - 0 (sign-off's checker)
      - 9,135.5
      - Fourth full pass
+   * - fourth pass with the last ECO stage
+     - 1ba22bd
+     - final, GDS, sign-off
+     - +11.2
+     - 0
+     - +9.7 (every mode)
+     - 0
+     - 0 (sign-off's checker)
+     - 9,143.6
+     - Fourth full pass, section "Last ECO stage"
 
-``runs/signoff.csv`` holds the main figures of the fourth full pass; ``signoff run --record`` wrote it
+``runs/signoff.csv`` holds the main figures of the fourth full pass after its last ECO stage; ``signoff run --record`` wrote it
 (through ``make signoff SIGNOFF_FLAGS=--record``), and the sign-off's record check compares later runs
 with it.

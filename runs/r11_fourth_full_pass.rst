@@ -173,6 +173,65 @@ the ECO can only count, and one clock pin whose net the second round's routes ch
 The make run was stopped after its sign-off, while it repeated the own checks below, to free the machine
 for the last ECO stage; its own checks and fault runs had run beside it on the same database.
 
+Last ECO stage
+--------------
+
+The two endpoints left in ``slack`` were taken by a last ECO stage on the ECO's routed result
+(``flow/scripts/eco_last.tcl``, stage ``5_4_eco_last``, commit 1ba22bd), run with ``make gds views
+THREADS=8`` in a worktree of that commit on a copy of this pass's build, so that every earlier stage's
+content stamp matched and the flow went on from ``5_3_eco``. The stage extracts the ECO's result, repairs
+hold with ``scan_en`` free and setup violations allowed, then runs one more repair round of the ECO stage
+(its procedures read from the ECO's script) and routes the changed nets again:
+
+.. code-block:: text
+
+   eco start    setup WNS    -0.7 ps, TNS      -0.7 ps,    1 endpoints; hold WNS     6.0 ps, TNS       0.0 ps,    0 endpoints; 0 slew, 0 capacitance violations
+   eco shift    setup WNS -4481.2 ps, TNS -16705113.1 ps, 9294 endpoints; hold WNS   -21.3 ps, TNS     -21.3 ps,    1 endpoints; 0 slew, 0 capacitance violations
+   eco held     setup WNS    -0.7 ps, TNS      -0.7 ps,    1 endpoints; hold WNS    10.0 ps, TNS       0.0 ps,    0 endpoints; 0 slew, 0 capacitance violations
+   eco repair3  setup WNS    11.2 ps, TNS       0.0 ps,    0 endpoints; hold WNS    10.0 ps, TNS       0.0 ps,    0 endpoints; 0 slew, 0 capacitance violations
+
+The shift-mode repair inserted 107 hold buffers (the ``scan_en`` endpoint and 105 func endpoints that the
+flow's final extraction had put under its 10 ps margin); func setup stayed at -0.7 ps through it. The repair
+round inserted 4 setup buffers, 222 nets were routed again, and the router ended at 0 violations. The flow's
+final report read setup +11.2 ps and hold +9.7 ps, with 65,249 cells and 9,143.6 um2. The final database
+holds 9,598 hold buffers (``make hold-classes``), and its clock arrivals are those of the ECO's result.
+
+``signoff run signoff/masirah_ere.toml --out build/signoff --record`` on the last stage's database, in the
+same worktree, with the timing models of its views in place of the committed ones (they were committed
+from it afterwards), and ``make own-checks`` into ``build/checks-pre`` beside it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL masirah_ere (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: lock, frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - rebuilt, size, structure, design, placement, coverage, bench, grid, crossings, equiv, macros, gatesim
+       (24 of 24), mutants, parasitics, corners, power (180.1 mW), lvs, rtl, ir, routing, drc, exceptions,
+       constrained, sdc, goals
+     - pass
+   * - slack
+     - every item met: setup +11.2 ps at SS, hold +9.7 ps at FF, and hold met in ``shift`` at every corner;
+       the check failed only on the five pending rows of the third pass that this worktree still held, which
+       now match nothing
+   * - electrical
+     - every limit met; failed only on the third pass's pending row for slew
+   * - clocks
+     - fail, as before the stage: clock-pin slew 65.6 ps against 60 ps at TT at one pin, and port-register
+       skew 43.3 ps against 41.7 ps at FF (89 of 3,179 port registers over, bank 9's write-data leaf)
+
+The own checks gave the fourth pass's results again (port skew 43.3 ps against 30 ps; utilization 49.59%
+after routing; SLVT 16.3% of 65,249 cells); their fault runs were not repeated on this database, since the
+fourth pass's had run on the same checks. ``runs/signoff.csv`` is this run's record.
+
+Bank 9's write-data leaf was read further on this database, on the views' SPEF at SS and at FF alone: its
+256 registers lie 25.0 to 35.0 ps (SS) and 38.7 to 45.8 ps (FF) after the mean of 474.7 and 308.6 ps, and
+its clock gate, placed beside its registers, takes its clock from a long-wire repair buffer on the column
+net through a stage of 79.7 ps at SS (69.7 ps at FF).
+
 Own checks
 ----------
 
@@ -212,8 +271,10 @@ Not done in this pass
 
 - Late leaves: the ECO delays port registers that lie before the mean and only counts those after it (248
   in its reading). Bank 9's write-data leaf, late at routed though balanced on placement estimates, sets
-  both port-skew misses; removing balancing buffers at a late gated leaf's clock pin is the next step.
-- The clock pin over 60 ps at TT needs a clock-pin reading after the ECO's last routes.
+  both port-skew misses; its clock gate is fed through a long-wire repair buffer on the column net, so a
+  buffer of its own from the column for each clock gate, placed beside it as the taps are, is the next step.
+- The clock pin over 60 ps at TT needs a clock-pin reading in the last ECO stage, after the ECO's last
+  routes.
 - The tree stage's hold repair on placement estimates saved 1,800 buffers that the routed database needed
   back; a hold repair at global route, on its parasitics, was not tried.
 - The trunk: its five or six BUFx16f stages take 223.6 ps at SS to the column buffers, about 45 ps a stage,

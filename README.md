@@ -10,16 +10,15 @@ has AXI4-Lite registers, March C- memory BIST and full scan. It is one flat leve
 
 ![Layout of run "Fourth full pass": macro row, cell density by region, clk trunk](runs/images/layout_overview.png)
 
-The picture shows the final database of run "Fourth full pass" (flow of commit 06491d0): the row of 22 macros, the
+The picture shows the final database of run "Fourth full pass" after its last ECO stage (commit 1ba22bd): the row of 22 macros, the
 16 um channels between each macro pair, the cell bands south and north of the row, and the `clk` trunk with
 its column, tap and macro buffers in red. `make readme-image` draws it.
 
-**Status: not signed off.** The fourth full pass (run "Fourth full pass", flow of commit 06491d0) closes
-the broadcast setup paths (per-bank register copies), hold in ``func`` and ``bist`` at every corner, slew, and
-the router's stuck violations, and cuts the clock tree's insertion delay and its hold buffers at the tree
-stage. Setup still misses by 0.7 ps at one BIST compare register, hold by 12.6 ps at one scan-enable
-endpoint in shift, clock-pin slew by 5.6 ps at one pin at TT, and port-register skew by 1.6 ps at FF on
-bank 9's write-data leaf, which also fails the plan's 30 ps in the own check. `signoff/pending` lists each
+**Status: not signed off.** The fourth full pass with its last ECO stage (run "Fourth full pass", commit
+1ba22bd) meets setup (+11.2 ps at SS) and hold (+9.7 ps, every mode and corner) on extracted wires, every
+electrical limit, routing, DRC, LVS and IR drop. Sign-off fails only in `clocks`: one clock pin reads 65.6
+ps against 60 ps at TT, and bank 9's write-data registers lie 43.3 ps after the mean clock arrival at FF
+against 41.7 ps, which also fails the plan's 30 ps in the own port-skew check. `signoff/pending` lists each
 open item with its figure, cause and attempts.
 
 **RTL freeze.** The RTL was frozen at commit f493cf1 with the outline fixed from the 48% starting
@@ -33,22 +32,22 @@ registers in every bank (commit d0f5009, run "Fourth full pass", design review r
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 833.3 ps | setup slack -0.7 ps at SS on extracted wires (1 endpoint, func and bist); +14.4 ps at placement | sign-off of run "Fourth full pass"; placement from the CI run of ae4dfcc |
-| hold, SS, TT and FF | 0 ps | met in func and bist at every corner; -12.6 ps at SS (-7.6 TT, -6.4 FF) at one endpoint in shift | sign-off, run "Fourth full pass" |
+| core clock, SS 0.63 V 100 C, 5% OCV | 833.3 ps | setup slack +11.2 ps at SS on extracted wires (func and bist); +14.4 ps at placement | sign-off of run "Fourth full pass" with its last ECO stage; placement from the CI run of ae4dfcc |
+| hold, SS, TT and FF | 0 ps | +9.7 ps, met in func, bist and shift at every corner | sign-off, run "Fourth full pass" with its last ECO stage |
 | sustained cell reads | 1.5 a cycle | 1.5 (all-conflict and mixed patterns) | sign-off bench, run "Fourth full pass" |
 | request to first beat | at most 9 cycles | 8 at most | sign-off bench, run "Fourth full pass" |
 | cells at synthesis | at most 1.5 x the planned cells | 49,234 (size passes) | sign-off size, run "Fourth full pass" |
 | die area | at most 84,551 um2 | 84,550 um2 (602.208 x 140.400 um) | sign-off goals, run "Fourth full pass" |
-| starting utilization | 48% | 47.34% at the start, 49.58% after routing | own check, run "Fourth full pass" |
-| SLVT share | at most 25% | 16.3% of 65,138 cells | own check, run "Fourth full pass" |
+| starting utilization | 48% | 47.34% at the start, 49.59% after routing | own check, run "Fourth full pass" with its last ECO stage |
+| SLVT share | at most 25% | 16.3% of 65,249 cells | own check, run "Fourth full pass" with its last ECO stage |
 | memory path margin | 83 ps | 167.5 ps into macros, 538.9 ps from read data (macro views are typical only) | own check, run "Fourth full pass" |
-| routing and DRC | clean | 0 violations in sign-off's router checker, 0 deck violations | sign-off, run "Fourth full pass" |
+| routing and DRC | clean | 0 violations in sign-off's router checker, 0 deck violations | sign-off, run "Fourth full pass" with its last ECO stage |
 | LVS | clean | passes (pins traced; the kit has no LVS deck) | sign-off, run "Fourth full pass" |
 | electrical | Liberty's limits | every slew and capacitance limit met | sign-off, run "Fourth full pass" |
-| clock-pin slew, TT | 60 ps | 65.6 ps at 1 pin (`gen_bank[7].u_bank.command_row_q[0]`) | sign-off, run "Fourth full pass" |
-| port-register skew | 41.7 ps (sign-off), 30 ps in func and bist (plan) | 43.3 ps at FF (89 of 3,179 port registers over 41.7 ps, bank 9's write-data leaf); own check 43.3 ps against 30 ps | sign-off and own check, run "Fourth full pass" |
+| clock-pin slew, TT | 60 ps | 65.6 ps at 1 pin (`gen_bank[7].u_bank.command_row_q[0]`) | sign-off, run "Fourth full pass" with its last ECO stage |
+| port-register skew | 41.7 ps (sign-off), 30 ps in func and bist (plan) | 43.3 ps at FF (89 of 3,179 port registers over 41.7 ps, bank 9's write-data leaf); own check 43.3 ps against 30 ps | sign-off and own check, run "Fourth full pass" with its last ECO stage |
 | clock insertion, SS | reported | register clock pins 423.8 to 509.7 ps, mean 474.7 ps (mean 496.6 ps on the third pass) | `make clock-insertion` on the final database, run "Fourth full pass" |
-| power | reported | 180.1 mW on the bench workload (estimate, macro power from its Liberty plus 3 mW each) | sign-off, run "Fourth full pass" |
+| power | reported | 180.1 mW on the bench workload (estimate, macro power from its Liberty plus 3 mW each) | sign-off, run "Fourth full pass" with its last ECO stage |
 | IR drop | 3% per rail | passes (the grid is the third pass's: 1.99% VDD, 2.37% VSS there) | sign-off, run "Fourth full pass" and run "Third full pass" |
 | BIST on the final netlist | passes | passes in the sign-off gate-level runs (24 of 24 items); own check 4 of 4 runs, all 22 macros read over AXI4-Lite, 3 injected faults read back at their first failing row | sign-off gatesim and own check, run "Fourth full pass" |
 | scan shift on the final netlist | passes | 24 chains of 392 to 394 flops shift | own check, run "Fourth full pass" |
@@ -60,27 +59,22 @@ macro.
 
 ## Closed and open
 
-Closed on the fourth full pass: the broadcast setup paths (a register copy of the BIST enable and data in
-every bank), hold in `func` and `bist` at every corner, slew on every net (the drivers of do-not-touch
-observation nets are upsized in the ECO), the router's stuck violations of the ECO, and the chase of the
-tree's balancing target (register clock mean 474.7 ps against 496.6 ps). On earlier passes: IR drop, the
-route-select paths, routing and DRC, LVS, the hand-off views and the BIST and scan results on the final
-netlist.
+Closed on the fourth full pass and its last ECO stage: setup (the broadcast paths, by a register copy of the
+BIST enable and data in every bank), hold in every mode and corner (shift-mode hold is repaired in the last
+ECO stage with `scan_en` free), slew on every net (the drivers of do-not-touch observation nets are upsized
+in the ECO), the router's stuck violations of the ECO, and the chase of the tree's balancing target
+(register clock mean 474.7 ps against 496.6 ps). On earlier passes: IR drop, the route-select paths,
+routing and DRC, LVS, the hand-off views and the BIST and scan results on the final netlist.
 
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
-- setup -0.7 ps at SS at one BIST compare register of bank 8;
-- hold -12.6 ps in `shift` at `scan_en` to `u_bist.start_pin_q/SE`, which the ECO's shift-mode repair
-  refused at the func period;
-- clock-pin slew 65.6 ps against 60 ps at TT at one pin;
-- port-register skew at FF, 43.3 ps against sign-off's 41.7 ps and the plan's 30 ps, on bank 9's
-  write-data leaf, which lies after the mean where the ECO's delays cannot reach it;
+- port-register skew at FF, 43.3 ps against sign-off's 41.7 ps and the plan's 30 ps, on bank 9's write-data
+  leaf, which lies after the mean: its clock gate takes its clock through a long-wire repair buffer on the
+  column net, and the ECO's delays reach only early registers;
+- clock-pin slew 65.6 ps against 60 ps at TT at one pin, whose net the ECO's last routes changed;
 - the clock tree's trunk (about 217 ps of five or six BUFx16f stages to the columns) and the hold buffers on
-  `wr_data`: the tree stage's count fell from 7,743 to 5,944, but the routed database needed 3,547 more in
-  the ECO (9,491 in all, against 8,097 on the third pass).
-
-A last ECO stage (`flow/scripts/eco_last.tcl`) for the setup and shift-hold endpoints was added after this
-pass; its own run is recorded when it has one.
+  `wr_data`: the tree stage's count fell from 7,743 to 5,944, but the routed database needed more in the
+  ECO (9,598 in all, against 8,097 on the third pass).
 
 ## Tools
 
