@@ -227,6 +227,10 @@ The own checks gave the fourth pass's results again (port skew 43.3 ps against 3
 after routing; SLVT 16.3% of 65,249 cells); their fault runs were not repeated on this database, since the
 fourth pass's had run on the same checks. ``runs/signoff.csv`` is this run's record.
 
+With the renewed pending list and timing models (commit df8b564), ``signoff run signoff/masirah_ere.toml
+--only slack,electrical,rebuilt --out build/signoff-pending`` on the same database passed all three: slack
+54 of 54 items, electrical 19 of 19, rebuilt 4 of 4.
+
 Bank 9's write-data leaf was read further on this database, on the views' SPEF at SS and at FF alone: its
 256 registers lie 25.0 to 35.0 ps (SS) and 38.7 to 45.8 ps (FF) after the mean of 474.7 and 308.6 ps, and
 its clock gate, placed beside its registers, takes its clock from a long-wire repair buffer on the column
