@@ -96,7 +96,7 @@ the flow through detailed placement with the constraint, floorplan and fault che
 the two-round timing ECO on the routed database, the last ECO stage, fill, final database), writes the hand-off views, runs
 `signoff run signoff/masirah_ere.toml` in full, then the project's own checks on the final database, netlist
 and views and their runs on damaged inputs. `make signoff SIGNOFF_FLAGS=--record` also renews
-`runs/signoff.csv`. On 8 threads the flow takes about two and a half hours and the sign-off run about one.
+`runs/signoff.csv`. On 8 threads the flow took about three hours to the views on run "Fourth full pass" (the two ECO rounds about 75 minutes of it), the last ECO stage about an hour more, and each sign-off run 70 to 80 minutes beside other runs.
 
 `make views` writes the hand-off views into `build/views/` from the final database: the GDS, an abstract LEF,
 a timing model of the block in `func` at SS, TT and FF (one session a corner, without the port driver), the
