@@ -229,7 +229,9 @@ fourth pass's had run on the same checks. ``runs/signoff.csv`` is this run's rec
 
 With the renewed pending list and timing models (commit df8b564), ``signoff run signoff/masirah_ere.toml
 --only slack,electrical,rebuilt --out build/signoff-pending`` on the same database passed all three: slack
-54 of 54 items, electrical 19 of 19, rebuilt 4 of 4.
+54 of 54 items, electrical 19 of 19, rebuilt 4 of 4. ``signoff run --only clocks --out build/signoff-clocks``
+then read ``OPEN clocks 19 of 24 items passed``: the five failing items (clock-pin slew at TT in three modes,
+port-register skew at FF in ``func`` and ``bist``) are the ones that the pending list names.
 
 Bank 9's write-data leaf was read further on this database, on the views' SPEF at SS and at FF alone: its
 256 registers lie 25.0 to 35.0 ps (SS) and 38.7 to 45.8 ps (FF) after the mean of 474.7 and 308.6 ps, and

@@ -16,7 +16,7 @@ its column, tap and macro buffers in red. `make readme-image` draws it.
 
 **Status: not signed off.** The fourth full pass with its last ECO stage (run "Fourth full pass", commit
 1ba22bd) meets setup (+11.2 ps at SS) and hold (+9.7 ps, every mode and corner) on extracted wires, every
-electrical limit, routing, DRC, LVS and IR drop. Sign-off fails only in `clocks`: one clock pin reads 65.6
+electrical limit, routing, DRC, LVS and IR drop. Sign-off's only open check is `clocks`: one clock pin reads 65.6
 ps against 60 ps at TT, and bank 9's write-data registers lie 43.3 ps after the mean clock arrival at FF
 against 41.7 ps, which also fails the plan's 30 ps in the own port-skew check. `signoff/pending` lists each
 open item with its figure, cause and attempts.
