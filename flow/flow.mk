@@ -110,7 +110,7 @@ ROUTED_ENV := STAGE_CORNERS="slow typical fast" DONT_USE_CELLS="$(FLOW_DONT_USE)
 $(eval $(call stage,5_3_eco,5_2_route,eco,$(LATE_INPUTS) $(FLOW_SCRIPTS)/extract_spef.tcl $(FLOW_SCRIPTS)/eco_clock.tcl,$(ROUTED_ENV)))
 # The last ECO repairs what a new extraction of the ECO's result still shows, with shift-mode hold
 # allowed to break setup at the func period (see eco_last.tcl).
-$(eval $(call stage,5_4_eco_last,5_3_eco,eco_last,$(LATE_INPUTS) $(FLOW_SCRIPTS)/extract_spef.tcl $(FLOW_SCRIPTS)/eco.tcl,$(ROUTED_ENV)))
+$(eval $(call stage,5_4_eco_last,5_3_eco,eco_last,$(LATE_INPUTS) $(FLOW_SCRIPTS)/extract_spef.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_clock.tcl,$(ROUTED_ENV)))
 $(eval $(call stage,6_1_fill,5_4_eco_last,fill,,))
 $(eval $(call stage,final,6_1_fill,final,$(LATE_INPUTS),$(ROUTED_ENV)))
 

@@ -62,11 +62,52 @@ proc nearest_tap {x} {
     return $best
 }
 
+# CLOCK GATES AT THEIR REGISTERS
+# Each clock gate is moved to the centre of the registers that it gates, and its column is chosen from
+# there. The tree builder moves a clock gate to its registers by itself, after the gate's column was
+# chosen from where global placement had left it. On the fourth full pass bank 9's write-data gate
+# lay 127 um west of its registers at placement, so it was given column 6, 148 um away; the column net
+# then took a long-wire repair buffer (a 79.7 ps stage at SS), and that leaf's 256 registers arrived 25
+# to 35 ps after the mean at SS, the late leaf of the port-skew miss.
+set clock_net [$block findNet clk]
+set moved_gates 0
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach load [$gated getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        set load_master [[$load getInst] getMaster]
+        lassign [[$load getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x + [$load_master getWidth] / 2.0}]
+        set sum_y [expr {$sum_y + $y + [$load_master getHeight] / 2.0}]
+        incr count
+    }
+    if {$count == 0} {
+        error "clock tree: clock gate [$inst getName] gates no register"
+    }
+    set master [$inst getMaster]
+    lassign [$inst getLocation] old_x old_y
+    set x [expr {round($sum_x / $count - [$master getWidth] / 2.0)}]
+    set y [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
+    $inst setLocation $x $y
+    puts [format "clock tree: clock gate %s moved %.1f um to its %d registers" [$inst getName] \
+        [expr {hypot($x - $old_x, $y - $old_y) / $dbu}] $count]
+    incr moved_gates
+}
+puts "clock tree: $moved_gates clock gates moved to their registers"
+
 # CLOCK SINKS
 # The loads of clk are split by column into free registers, clock gates and macros. The macros are
 # taken off the net here and hang on a buffer of their own, so that the tree builder does not put
 # them on a macro tree of its own.
-set clock_net [$block findNet clk]
 set registers {}
 set gates {}
 set macros {}

@@ -10,8 +10,8 @@ file mkdir $report_dir
 # 8, and hold -12.6 ps at SS in shift at the SE pin of u_bist.start_pin_q, which the ECO's shift-mode
 # repair had found and refused (RSZ-0064), since timed at the func period every scan_en path misses
 # setup by up to 4.5 ns where shift's 10 ns leaves it met. This stage extracts the ECO's result,
-# repairs hold with scan_en free and setup violations allowed, then runs one more round of the ECO
-# stage's repair on the same extraction, and routes the changed nets again.
+# reads the clock pins again, repairs hold with scan_en free and setup violations allowed, then runs
+# one more round of the ECO stage's repair on the same extraction, and routes the changed nets again.
 source $::env(FLOW_SCRIPTS)/corner_libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
@@ -46,6 +46,14 @@ extract $::env(STAGE_INPUT) start
 summary start
 snapshot
 set spef [file rootname $::env(STAGE_OUTPUT)]_start.spef
+
+# CLOCK PINS
+# The ECO stage's clock reading (clock-pin slew over 45 ps at any loaded corner, and slew on the
+# do-not-touch macro-pin nets), on the extracted wires alone as there; port registers stay as the ECO
+# stage set them. On the fourth full pass sign-off read 65.6 ps at TT at one clock pin whose net the
+# ECO's second round had routed again after its reading.
+set eco_clock_skip_ports 1
+source $::env(FLOW_SCRIPTS)/eco_clock.tcl
 
 # SHIFT HOLD
 # In the same parasitic state as the round's own repair: changed nets estimated from placement, the
