@@ -139,3 +139,15 @@ R11 and R12. Every fix below is in the plan and the interface specification, and
        registers from 27 ps early, against the plan's 30 ps.
      - ``make hold-classes`` and ``make clock-insertion`` on the tree stage, the own port-skew check on the
        run record "Fourth full pass"
+   * - R17
+     - A clock gate's clock column chosen from its placed position
+     - On the fourth full pass the tree stage gave each clock gate the column nearest to where global
+       placement had left it, and the tree builder then moved the gate to its registers. Bank 9's write-data
+       gate moved 128.5 um east and took its clock from bank 6's column over a 148 um net with a long-wire
+       repair buffer, so its 256 registers arrived up to 46 ps after the mean at FF, over sign-off's
+       port-skew limit.
+     - minor
+     - The tree stage moves each clock gate to the centre of its registers before it chooses the gate's
+       column.
+     - the tree stage's leaf arrivals and the ECO's clock reading on the run record "Fifth full pass"; sign-off
+       has not read that pass

@@ -259,7 +259,9 @@ Clock tree
 ^^^^^^^^^^
 
 ``clk`` enters at the south centre and feeds a placed trunk running east and west, with a tree below each
-tap. Each column buffer drives the column's register tap, its clock gates and its macro buffer; leaves that
+tap. Before the tree is built each clock gate is moved to the centre of the registers that it gates, and
+its column is the one nearest that centre, so that no gate takes its clock from a far column. Each column
+buffer drives the column's register tap, its clock gates and its macro buffer; leaves that
 arrive early are delayed at their entry until their mean register arrival is within 10 ps of the latest
 leaf's, measured once before any delay is added. The macro clock pins hang on taps about 60 ps ahead of their channel's registers. This meets the macros'
 50 ps input hold by skew instead of delay chains, and the read data gets the same time back on its capture
@@ -269,7 +271,9 @@ is a port register of ``scan_in`` or ``scan_out`` and the period is 10 ns, so th
 sign-off's port-skew item alone, against its own limit. The routed tree is checked again in the ECO: a clock
 gate whose registers are all port registers and all early gets delay at its clock pin, and a single port
 register more than 27 ps early (the 30 ps budget less the 10% by which the ECO's reading runs above
-sign-off's) gets delay at its own clock pin.
+sign-off's) gets delay at its own clock pin. The ECO's two rounds and the last ECO stage each read the clock
+pins on a new extraction and upsize a clock driver whose pins see more than 45 ps at any corner, against
+sign-off's 60 ps at TT.
 
 The scan chains are stitched in clock-leaf order: along the stitch loop the flops are grouped by the column
 whose tap clocks them and by clock gate, so that most shift paths join two flops of one leaf and need no

@@ -207,6 +207,18 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - 9,143.6
      - Fourth full pass, section "Last ECO stage"
 
+   * - N = 10, clock gates moved to their registers before the tree, clock-pin reading in the last ECO
+       stage
+     - 8443225
+     - ECO stage, second round (not finished in the session)
+     - +17.0 (ECO estimate)
+     - 0 (ECO estimate)
+     - +10.0 (ECO estimate)
+     - 0
+     - 583 after the ECO's first round
+     - 8,996.5 at global route
+     - Fifth full pass
+
 ``runs/signoff.csv`` holds the main figures of the fourth full pass after its last ECO stage; ``signoff run --record`` wrote it
 (through ``make signoff SIGNOFF_FLAGS=--record``), and the sign-off's record check compares later runs
 with it.

@@ -1,0 +1,152 @@
+Fifth full pass
+===============
+
+Run: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a clean worktree of commit 8443225, on a copy of
+the fourth pass's build, so that the content stamps of synthesis, floorplan and placement matched and the
+flow went on from the clock tree stage. The pass carries the two fixes that the fourth pass called for:
+each clock gate is moved to its registers before its clock column is chosen, and the last ECO stage reads
+the clock pins again.
+
+Cause
+-----
+
+On the fourth pass the tree stage chose each clock gate's column from where global placement had left the
+gate; the tree builder then moved the gate to the centre of its registers. Bank 9's write-data gate lay at
+x = 440.6 um at placement and was given the column of bank 6 (x = 419 um); its registers, and the gate after
+the tree builder's move, lie at x = 567 um. The 148 um column net took a long-wire repair buffer
+(``max_length10575``, a 79.7 ps stage at SS), and the leaf's 256 registers arrived 25 to 35 ps (SS) and 39 to
+46 ps (FF) after the mean, the one leaf over sign-off's port-skew limit. The capture gates of banks 8 and 9
+had been given the column of the bank before theirs in the same way. The tree stage now moves every clock
+gate to the centre of its registers first (``clock tree: clock gate ... moved``; 8.4 to 128.5 um, bank 9's
+write-data gate the farthest) and takes the column nearest there.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage, placement parasitics, SS
+     - fourth pass
+     - this pass
+   * - bank 9's write-data leaf, register arrivals before balancing
+     - 468.8 to 477.7 ps (the latest leaf)
+     - 393.3 to 402.2 ps
+   * - balancing target (the first round's latest leaf mean)
+     - 474.3 ps
+     - 465.8 ps
+   * - balancing delay buffers
+     - 174
+     - 154
+   * - register clock pins, mean (``make clock-insertion``)
+     - 472.3 ps
+     - 460.9 ps
+   * - register clock pins, min to max
+     - 429.0 to 500.5 ps
+     - 420.6 to 483.5 ps
+   * - column buffer inputs, mean
+     - 223.6 ps
+     - 223.6 ps
+   * - hold buffers of the tree stage (``make hold-classes``)
+     - 5,944
+     - 6,195
+   * - on port inputs, on scan shift paths
+     - 5,768, 174
+     - 6,059, 134
+   * - setup WNS after the stage's repair
+     - +0.2 ps
+     - +1.4 ps
+
+The own port-skew check on the tree stage's database (placement parasitics, before the ECO) put the worst
+``clk`` port register at FF 56.9 ps from the mean on the fourth pass (bank 9's write data) and 46.4 ps on
+this one (``u_packer1.eg_data[86]``, late; the 2,583 port registers of the banks lie within 20.1 ps before
+and 7.8 ps after the mean). On the fourth pass the same packer registers read 48.7 ps there and 24.2 ps on
+the final database.
+
+Global route
+------------
+
+Global route's hold repair on its own parasitics found 1,651 endpoints (243 on the fourth pass), worst -17.8
+ps, and inserted 1,677 buffers (264), 1,607 of them on port inputs and 70 on shift paths; the stage took
+33 minutes (12). It ended with setup +3.0 ps and hold +4.9 ps, 63,328 cells and 8,996.5 um2
+(61,693 and 8,877.7 um2). The database holds 7,872 hold buffers, 7,448 of them on ``wr_data``.
+
+Detailed routing and ECO
+------------------------
+
+Detailed routing ended with 0 violations after seven iterations. The ECO's extraction of the routed
+database read:
+
+.. code-block:: text
+
+   eco before   setup WNS   -43.0 ps, TNS    -190.2 ps,    8 endpoints; hold WNS   -25.6 ps, TNS  -14737.1 ps, 1629 endpoints; 110 slew, 0 capacitance violations
+
+The first round's clock reading upsized 15 clock drivers (the BUFx12 macro buffers of ten columns among
+them), delayed bank 0's write-data leaf at its clock gate (its 256 registers at least 27.4 ps before the
+mean) and put 86 delay buffers on single port registers, 84 of them in bank 1's write-data leaf (27.0 to
+30.4 ps early) and 3 on ``u_regs.core_reset_sampled`` of ``axi_clk``. It found 3 port registers of ``clk``
+more than 27 ps after the mean, against 248 on the fourth pass, and upsized the drivers of five do-not-touch
+write-chain nets over 288 ps of slew. The repair inserted 1,279 hold buffers and 2 more in shift:
+
+.. code-block:: text
+
+   eco start1   setup WNS   -43.0 ps, TNS    -161.9 ps,    7 endpoints; hold WNS   -14.9 ps, TNS   -1820.5 ps,  585 endpoints; 110 slew, 0 capacitance violations
+   eco shift1   setup WNS -4600.8 ps, TNS -17032818.6 ps, 9290 endpoints; hold WNS   -18.6 ps, TNS     -22.3 ps,    2 endpoints; 0 slew, 0 capacitance violations
+   eco repair1  setup WNS    10.8 ps, TNS       0.0 ps,    0 endpoints; hold WNS     5.0 ps, TNS       0.0 ps,    0 endpoints; 0 slew, 0 capacitance violations
+
+Its router stopped twice with DRT-1231 (no access point) on pins of nets that the round had not touched,
+``result_row_q[15]/D`` and ``gen_bank[6].u_bank.gen_cell_data.write_data_q[66]/SI``; each time the stage
+removed that net's wires and routed again; the round took 140 minutes from extraction to its last route (the fourth pass's two rounds took about 75).
+
+In the third attempt the router ran its 64 iterations and stopped at 583 violations (422 shorts on M2,
+eolKeepOut and spacing), nearly all in the top rows of the north band (y = 133 to 136 um) between x = 120
+and 430 um, where the write-data registers, their hold buffers on ``wr_data`` and the 84 delay buffers of
+bank 1's write-data registers sit. Each failed attempt left its unfinished wires for the next one:
+
+.. code-block:: text
+
+   attempt 1: 2,856 violations after iteration 0, 299 after iteration 1, DRT-1231 in iteration 2
+   attempt 2: 3,149 after iteration 0, 608 after iteration 1, DRT-1231 in iteration 2
+   attempt 3: 3,435 after iteration 0, 880 after iteration 1, 869 after iteration 2, 583 from iteration 5 to 64
+
+The second round read the first round's extraction and repaired hold to its 10 ps margin with 1,280 more
+buffers (1,056 on the fourth pass); its clock reading upsized no driver:
+
+.. code-block:: text
+
+   eco start2   setup WNS     3.0 ps, TNS       0.0 ps,    0 endpoints; hold WNS    -4.1 ps, TNS      -4.1 ps,    1 endpoints; 0 slew, 0 capacitance violations
+   eco shift2   setup WNS -4584.8 ps, TNS -16885020.2 ps, 9276 endpoints; hold WNS     4.3 ps, TNS       0.0 ps,    0 endpoints; 0 slew, 0 capacitance violations
+   eco repair2  setup WNS    17.0 ps, TNS       0.0 ps,    0 endpoints; hold WNS    10.0 ps, TNS       0.0 ps,    0 endpoints; 0 slew, 0 capacitance violations
+
+Its router began from the 583 violations and read 7,250 after iteration 0 and 960 after iteration 1
+(5,558 and 280 on the fourth pass, which ended at 0).
+
+State of the run
+----------------
+
+At 14:25 UTC on 2026-12-25, five hours into this session, the run was in the second round's detailed
+routing of the ECO stage; the last ECO stage, the final database, the views, sign-off and the own checks
+were still ahead of it, about three hours of work at this pass's pace, so none of them could end within the
+session. This record gives what the run had reached; no sign-off figure of this pass exists.
+
+What the pass shows so far:
+
+- The cause of the late write-data leaf is gone at the tree stage (bank 9's leaf 393 to 402 ps, not the
+  latest) and at the ECO's reading of the routed tree (3 ``clk`` port registers more than 27 ps after the
+  mean, against 248). Whether the port-skew items now pass is for sign-off to read, and it has not.
+- Hold repair grew: 1,677 buffers at global route (264 on the fourth pass), 1,279 and 1,280 in the ECO's
+  rounds (2,227 and 1,056), nearly all on ``wr_data``. Why the routed tree of this pass needs more hold delay
+  on the write-data inputs than the fourth pass's was not read in this session.
+- The ECO's router did not converge in its first round: two DRT-1231 stops, each retry starting from the
+  unfinished wires of the one before, and 583 violations left in the north band's top rows.
+
+Next steps
+----------
+
+- ECO routing: on DRT-1231, the stage removes only the wires of the net of the pin that has no access
+  point, and keeps the stopped attempt's unfinished wires. It should remove the wires of every net with a
+  pin on the cells around that pin, or, as the tool notes for ASAP7 give, every wire with the guides kept,
+  before it routes again.
+- Read the ``wr_data`` hold paths of this pass against the fourth pass's (clock arrival of each bank's
+  write-data leaf against the mean, and the input budgets that count from it) before the next pass, and
+  judge the answer at the tree stage and global route.

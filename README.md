@@ -19,7 +19,11 @@ its column, tap and macro buffers in red. `make readme-image` draws it.
 electrical limit, routing, DRC, LVS and IR drop. Sign-off's only open check is `clocks`: one clock pin reads 65.6
 ps against 60 ps at TT, and bank 9's write-data registers lie 43.3 ps after the mean clock arrival at FF
 against 41.7 ps, which also fails the plan's 30 ps in the own port-skew check. `signoff/pending` lists each
-open item with its figure, cause and attempts.
+open item with its figure, cause and attempts. The figures below are that run's. The flow at commit 8443225
+differs from it in the clock tree stage (each clock gate is moved to its registers before its clock column
+is chosen, the cause of bank 9's late leaf) and in the last ECO stage (it reads the clock pins again); its
+run, "Fifth full pass", was still in the ECO stage when its session ended, so no sign-off figure of that
+flow exists yet.
 
 **RTL freeze.** The RTL was frozen at commit f493cf1 with the outline fixed from the 48% starting
 utilization: core 597.888 x 136.080 um (81,361 um2), die 602.208 x 140.400 um (84,550 um2). The floorplan
@@ -69,9 +73,16 @@ routing and DRC, LVS, the hand-off views and the BIST and scan results on the fi
 Open, each in `signoff/pending` with its figure, cause and attempts:
 
 - port-register skew at FF, 43.3 ps against sign-off's 41.7 ps and the plan's 30 ps, on bank 9's write-data
-  leaf, which lies after the mean: its clock gate takes its clock through a long-wire repair buffer on the
-  column net, and the ECO's delays reach only early registers;
-- clock-pin slew 65.6 ps against 60 ps at TT at one pin, whose net the ECO's last routes changed;
+  leaf, which lies after the mean: its clock gate took its clock from a column 148 um away, through a
+  long-wire repair buffer. The tree stage now moves each clock gate to its registers before it chooses the
+  column; on run "Fifth full pass" the ECO's reading of the routed tree found 3 port registers more than 27 ps
+  after the mean (248 on the fourth pass), but sign-off has not read it;
+- clock-pin slew 65.6 ps against 60 ps at TT at one pin, whose net the ECO's last routes changed; the last
+  ECO stage now reads the clock pins again, not yet run to its end;
+- on run "Fifth full pass" the ECO's router stopped twice on a pin without an access point (DRT-1231), each
+  retry began from the unfinished wires of the one before, and the first round ended with 583 violations in
+  the north band's top rows; the same run needed 1,677 hold buffers at global route and 2,559 in the ECO,
+  nearly all on `wr_data` (264 and 3,283 on the fourth pass);
 - the clock tree's trunk (about 217 ps of five or six BUFx16f stages to the columns) and the hold buffers on
   `wr_data`: the tree stage's count fell from 7,743 to 5,944, but the routed database needed more in the
   ECO (9,598 in all, against 8,097 on the third pass).
@@ -96,7 +107,9 @@ the flow through detailed placement with the constraint, floorplan and fault che
 the two-round timing ECO on the routed database, the last ECO stage, fill, final database), writes the hand-off views, runs
 `signoff run signoff/masirah_ere.toml` in full, then the project's own checks on the final database, netlist
 and views and their runs on damaged inputs. `make signoff SIGNOFF_FLAGS=--record` also renews
-`runs/signoff.csv`. On 8 threads the flow took about three hours to the views on run "Fourth full pass" (the two ECO rounds about 75 minutes of it), the last ECO stage about an hour more, and each sign-off run 70 to 80 minutes beside other runs.
+`runs/signoff.csv`. On 8 threads the flow took about three hours to the views on run "Fourth full pass" (the two ECO rounds about 75 minutes of it), the last ECO stage about an hour more, and each sign-off run 70 to 80 minutes beside other runs. On run "Fifth full pass", from the clock tree stage on,
+global route took 33 minutes (most of it its hold repair), detailed routing 65 minutes, and the ECO's first round 140 minutes
+with its three routing attempts.
 
 `make views` writes the hand-off views into `build/views/` from the final database: the GDS, an abstract LEF,
 a timing model of the block in `func` at SS, TT and FF (one session a corner, without the port driver), the
