@@ -134,9 +134,11 @@ What the pass shows so far:
 - The cause of the late write-data leaf is gone at the tree stage (bank 9's leaf 393 to 402 ps, not the
   latest) and at the ECO's reading of the routed tree (3 ``clk`` port registers more than 27 ps after the
   mean, against 248). Whether the port-skew items now pass is for sign-off to read, and it has not.
-- Hold repair grew: 1,677 buffers at global route (264 on the fourth pass), 1,279 and 1,280 in the ECO's
-  rounds (2,227 and 1,056), nearly all on ``wr_data``. Why the routed tree of this pass needs more hold delay
-  on the write-data inputs than the fourth pass's was not read in this session.
+- Hold repair grew in all: by the stage logs 6,195 buffers at the tree stage, 1,677 at global route and
+  1,279, 2 and 1,280 in the ECO's two rounds, 10,433 against 9,491 on the fourth pass after the same stages
+  (5,944, 264 and 3,283), nearly all on ``wr_data``. Global route found 1,651 endpoints where the fourth
+  pass's found 243. Why this pass's tree needs more hold delay on the write-data inputs was not read in this
+  session.
 - The ECO's router did not converge in its first round: two DRT-1231 stops, each retry starting from the
   unfinished wires of the one before, and 583 violations left in the north band's top rows.
 
