@@ -119,13 +119,14 @@ buffers (1,056 on the fourth pass); its clock reading upsized no driver:
    eco repair2  setup WNS    17.0 ps, TNS       0.0 ps,    0 endpoints; hold WNS    10.0 ps, TNS       0.0 ps,    0 endpoints; 0 slew, 0 capacitance violations
 
 Its router began from the 583 violations and read 7,250 after iteration 0 and 960 after iteration 1
-(5,558 and 280 on the fourth pass, which ended at 0).
+(5,558 and 280 on the fourth pass, which ended at 0), then stopped on DRT-1231 at two more pins,
+``u_packer0.eg_data[210]/SI`` and ``u_packer1.eg_data[141]/SE``, and began its second attempt.
 
 State of the run
 ----------------
 
-At 14:25 UTC on 2026-12-25, five hours into this session, the run was in the second round's detailed
-routing of the ECO stage; the last ECO stage, the final database, the views, sign-off and the own checks
+At 14:45 UTC on 2026-12-25, five and a half hours into this session, the run was in the second attempt of
+the second round's detailed routing of the ECO stage; the last ECO stage, the final database, the views, sign-off and the own checks
 were still ahead of it, about three hours of work at this pass's pace, so none of them could end within the
 session. This record gives what the run had reached; no sign-off figure of this pass exists.
 
@@ -140,7 +141,8 @@ What the pass shows so far:
   pass's found 243. Why this pass's tree needs more hold delay on the write-data inputs was not read in this
   session.
 - The ECO's router did not converge in its first round: two DRT-1231 stops, each retry starting from the
-  unfinished wires of the one before, and 583 violations left in the north band's top rows.
+  unfinished wires of the one before, and 583 violations left in the north band's top rows. The second round
+  stopped on DRT-1231 too.
 
 Next steps
 ----------

@@ -81,7 +81,7 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
   ECO stage now reads the clock pins again, not yet run to its end;
 - on run "Fifth full pass" the ECO's router stopped twice on a pin without an access point (DRT-1231), each
   retry began from the unfinished wires of the one before, and the first round ended with 583 violations in
-  the north band's top rows; the same run had 10,433 hold buffers after the ECO's two rounds, nearly all on
+  the north band's top rows; the second round stopped on DRT-1231 too; the same run had 10,433 hold buffers after the ECO's two rounds, nearly all on
   `wr_data`, against 9,491 on the fourth pass (1,677 of them at global route, against 264);
 - the clock tree's trunk (about 217 ps of five or six BUFx16f stages to the columns) and the hold buffers on
   `wr_data`: the tree stage's count fell from 7,743 to 5,944, but the routed database needed more in the
