@@ -148,9 +148,11 @@ Next steps
 ----------
 
 - ECO routing: on DRT-1231, the stage removes only the wires of the net of the pin that has no access
-  point, and keeps the stopped attempt's unfinished wires. It should remove the wires of every net with a
-  pin on the cells around that pin, or, as the tool notes for ASAP7 give, every wire with the guides kept,
-  before it routes again.
+  point, and keeps the stopped attempt's unfinished wires. The first round's two failing pins have the same
+  neighbours in the routed database and in the first round's result (no cell added, moved or resized within
+  1.5 um along the row or in the rows beside it, read on ``5_2_route.odb`` and ``5_3_eco_round1.odb``), so
+  the ECO's placement did not take their access away. The next step is the one that the tool notes for ASAP7
+  give for this stop: remove every signal wire, keep the global routes, and route the whole block again.
 - Read the ``wr_data`` hold paths of this pass against the fourth pass's (clock arrival of each bank's
   write-data leaf against the mean, and the input budgets that count from it) before the next pass, and
   judge the answer at the tree stage and global route.
