@@ -120,15 +120,37 @@ buffers (1,056 on the fourth pass); its clock reading upsized no driver:
 
 Its router began from the 583 violations and read 7,250 after iteration 0 and 960 after iteration 1
 (5,558 and 280 on the fourth pass, which ended at 0), then stopped on DRT-1231 at two more pins,
-``u_packer0.eg_data[210]/SI`` and ``u_packer1.eg_data[141]/SE``, and began its second attempt.
+``u_packer0.eg_data[210]/SI`` and ``u_packer1.eg_data[141]/SE``. Its second attempt ran to the end with 887
+violations (346 shorts on M2). The stage's report on its estimates read setup +17.0 ps and hold +10.0 ps,
+with 66,074 cells and 9,203.9 um2 (65,138 and 9,135.5 um2 on the fourth pass).
+
+Last ECO stage
+--------------
+
+The last ECO stage began at 15:14 UTC on the ECO's result with the 887 violations in it. Its extraction
+and clock reading:
+
+.. code-block:: text
+
+   eco start    setup WNS     2.6 ps, TNS       0.0 ps,    0 endpoints; hold WNS    -1.6 ps, TNS     -73.9 ps,  156 endpoints; 0 slew, 0 capacitance violations
+   eco clock: clkbuf_2_3_0_clock_tap_bank2_net (BUFx24_ASAP7_75t_L) has no larger size
+   eco clock: clkbuf_2_3_0_clock_tap_bank5_net (BUFx24_ASAP7_75t_L) has no larger size
+   eco clock: 0 clock drivers upsized
+   eco shift    setup WNS -4529.3 ps, TNS -16791418.7 ps, 9257 endpoints; hold WNS    -7.1 ps, TNS     -94.9 ps,  162 endpoints; 0 slew, 0 capacitance violations
+   eco held     setup WNS     2.6 ps, TNS       0.0 ps,    0 endpoints; hold WNS    10.0 ps, TNS       0.0 ps,    0 endpoints; 0 slew, 0 capacitance violations
+   eco repair3  setup WNS    16.5 ps, TNS       0.0 ps,    0 endpoints; hold WNS    10.0 ps, TNS       0.0 ps,    0 endpoints; 0 slew, 0 capacitance violations
+
+The clock reading found pins over its 45 ps only below two tree buffers that are already the largest
+BUFx24, both feeding the deep register taps of banks 2 and 5; the ECO stage's rounds had upsized them
+there. Whether a clock pin reads over sign-off's 60 ps at TT is not known without sign-off. The repair round
+left 4,588 nets to route again.
 
 State of the run
 ----------------
 
-At 14:45 UTC on 2026-12-25, five and a half hours into this session, the run was in the second attempt of
-the second round's detailed routing of the ECO stage; the last ECO stage, the final database, the views, sign-off and the own checks
-were still ahead of it, about three hours of work at this pass's pace, so none of them could end within the
-session. This record gives what the run had reached; no sign-off figure of this pass exists.
+At 15:35 UTC on 2026-12-25, six and a half hours into this session, the run was in the last ECO stage's
+detailed routing; the last ECO stage, fill, the final database, the views, sign-off and the own checks were still ahead of it, about two hours
+of work at this pass's pace, so sign-off could not end within the session. This record gives what the run had reached; no sign-off figure of this pass exists.
 
 What the pass shows so far:
 
@@ -142,7 +164,7 @@ What the pass shows so far:
   session.
 - The ECO's router did not converge in its first round: two DRT-1231 stops, each retry starting from the
   unfinished wires of the one before, and 583 violations left in the north band's top rows. The second round
-  stopped on DRT-1231 too.
+  stopped on DRT-1231 too and ended with 887 violations, which the last ECO stage inherits.
 
 Next steps
 ----------
