@@ -110,7 +110,8 @@ bank 1's write-data registers sit. Each failed attempt left its unfinished wires
    attempt 3: 3,435 after iteration 0, 880 after iteration 1, 869 after iteration 2, 583 from iteration 5 to 64
 
 The second round read the first round's extraction and repaired hold to its 10 ps margin with 1,280 more
-buffers (1,056 on the fourth pass); its clock reading upsized no driver:
+buffers (1,056 on the fourth pass); its clock reading upsized 3 clock drivers, the tree buffers below the
+taps of banks 2 and 5 among them from BUFx16f to BUFx24:
 
 .. code-block:: text
 
@@ -148,8 +149,8 @@ left 4,588 nets to route again.
 State of the run
 ----------------
 
-At 15:35 UTC on 2026-12-25, six and a half hours into this session, the run was in the last ECO stage's
-detailed routing; the last ECO stage, fill, the final database, the views, sign-off and the own checks were still ahead of it, about two hours
+At 15:30 UTC on 2026-12-25, six and a quarter hours into this session, the run was in the last ECO
+stage's detailed routing; fill, the final database, the views, sign-off and the own checks were still ahead of it, about two hours
 of work at this pass's pace, so sign-off could not end within the session. This record gives what the run had reached; no sign-off figure of this pass exists.
 
 What the pass shows so far:
