@@ -143,15 +143,19 @@ and clock reading:
 
 The clock reading found pins over its 45 ps only below two tree buffers that are already the largest
 BUFx24, both feeding the deep register taps of banks 2 and 5; the ECO stage's rounds had upsized them
-there. Whether a clock pin reads over sign-off's 60 ps at TT is not known without sign-off. The repair round
-left 4,588 nets to route again.
+there. Whether a clock pin reads over sign-off's 60 ps at TT is not known without sign-off. The shift-mode repair, run
+with its 10 ps margin, inserted 2,293 hold buffers (107 on the fourth pass), since the new extraction had
+put many func endpoints under that margin (156 of them below 0). The repair round left 4,588 nets to route
+again, and the router, starting from the ECO's 887 violations, ended at 0 (1,932, 350, 345, 4 and 0 after its
+iterations). The stage's report read setup +16.5 ps and hold +10.0 ps on its estimates, with 68,367 cells
+and 9,371.1 um2 (65,249 and 9,143.6 um2 on the fourth pass).
 
 State of the run
 ----------------
 
-At 15:30 UTC on 2026-12-25, six and a quarter hours into this session, the run was in the last ECO
-stage's detailed routing; fill, the final database, the views, sign-off and the own checks were still ahead of it, about two hours
-of work at this pass's pace, so sign-off could not end within the session. This record gives what the run had reached; no sign-off figure of this pass exists.
+At 16:25 UTC on 2026-12-25, seven hours into this session, the last ECO stage had ended with a clean
+route, and fill, the final database, the views, sign-off and the own checks were still ahead of the run,
+about two hours of work at this pass's pace, so sign-off could not end within the session. This record gives what the run had reached; no sign-off figure of this pass exists.
 
 What the pass shows so far:
 
@@ -165,7 +169,9 @@ What the pass shows so far:
   session.
 - The ECO's router did not converge in its first round: two DRT-1231 stops, each retry starting from the
   unfinished wires of the one before, and 583 violations left in the north band's top rows. The second round
-  stopped on DRT-1231 too and ended with 887 violations, which the last ECO stage inherits.
+  stopped on DRT-1231 too and ended with 887 violations, which the last ECO stage's router then cleared to
+  0, at the cost of 2,293 more hold buffers in that stage (68,367 cells, 2.5% more cell area than the
+  fourth pass's final database).
 
 Next steps
 ----------

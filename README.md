@@ -22,7 +22,7 @@ against 41.7 ps, which also fails the plan's 30 ps in the own port-skew check. `
 open item with its figure, cause and attempts. The figures below are that run's. The flow at commit 8443225
 differs from it in the clock tree stage (each clock gate is moved to its registers before its clock column
 is chosen, the cause of bank 9's late leaf) and in the last ECO stage (it reads the clock pins again); its
-run, "Fifth full pass", was still in the last ECO stage when its session ended, so no sign-off figure of that
+run, "Fifth full pass", had ended its last ECO stage with a clean route when its session ended, so no sign-off figure of that
 flow exists yet.
 
 **RTL freeze.** The RTL was frozen at commit f493cf1 with the outline fixed from the 48% starting
@@ -81,7 +81,7 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
   ECO stage now reads the clock pins again, not yet run to its end;
 - on run "Fifth full pass" the ECO's router stopped twice on a pin without an access point (DRT-1231), each
   retry began from the unfinished wires of the one before, and the first round ended with 583 violations in
-  the north band's top rows; the second round stopped on DRT-1231 too and ended with 887 violations; the same run had 10,433 hold buffers after the ECO's two rounds, nearly all on
+  the north band's top rows; the second round stopped on DRT-1231 too and ended with 887 violations, which the last ECO stage's router cleared to 0; the same run had 10,433 hold buffers after the ECO's two rounds, nearly all on
   `wr_data`, against 9,491 on the fourth pass (1,677 of them at global route, against 264);
 - the clock tree's trunk (about 217 ps of five or six BUFx16f stages to the columns) and the hold buffers on
   `wr_data`: the tree stage's count fell from 7,743 to 5,944, but the routed database needed more in the
