@@ -210,13 +210,13 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
    * - N = 10, clock gates moved to their registers before the tree, clock-pin reading in the last ECO
        stage
      - 8443225
-     - ECO stage, second round (not finished in the session)
-     - +17.0 (ECO estimate)
-     - 0 (ECO estimate)
-     - +10.0 (ECO estimate)
+     - last ECO stage (fill, final and sign-off not reached in the session)
+     - +16.5 (stage estimate)
+     - 0 (stage estimate)
+     - +10.0 (stage estimate)
      - 0
-     - 583 after the ECO's first round
-     - 8,996.5 at global route
+     - 0 in the last ECO stage's router (583 and 887 after the ECO's rounds)
+     - 9,371.1
      - Fifth full pass
 
 ``runs/signoff.csv`` holds the main figures of the fourth full pass after its last ECO stage; ``signoff run --record`` wrote it
