@@ -150,12 +150,33 @@ again, and the router, starting from the ECO's 887 violations, ended at 0 (1,932
 iterations). The stage's report read setup +16.5 ps and hold +10.0 ps on its estimates, with 68,367 cells
 and 9,371.1 um2 (65,249 and 9,143.6 um2 on the fourth pass).
 
+Final database
+--------------
+
+Fill and the final stage ran at 16:22 UTC; the flow's final report, on a new extraction at SS, TT and FF,
+read setup +16.7 ps and hold +9.3 ps, with 68,367 cells and 9,371.1 um2. The own port-skew check ran on the
+final database and SPEF of this pass (``scripts/check_port_skew.py`` with ``func``, ``bist`` and ``shift``,
+4 threads), beside the views:
+
+.. code-block:: text
+
+   func   slow    clk            9153       3180      428.4       75.4               35.3  u_packer1.eg_data[240]$_SDFFE_PP0P_
+   func   fast    clk            9153       3180      279.4       61.2               33.1  u_packer1.eg_data[240]$_SDFFE_PP0P_
+   func   slow    axi_clk         284         82      435.9       39.6               21.7  u_regs.fail_addr_copy[108]$_SDFF_PN0_
+   FAIL port_skew worst port register 35.3 ps from its clock's mean in func and bist, limit 30 ps, at u_packer1.eg_data[240]$_SDFFE_PP0P_ (func, slow)
+
+The worst port register is now an egress register of packer 1, after the mean, at 35.3 ps (SS) and 33.1 ps
+(FF), against 43.3 ps at bank 9's write data on the fourth pass; the check still fails the plan's 30 ps.
+Sign-off's own port-skew item (41.7 ps) has not read this database.
+
 State of the run
 ----------------
 
-At 16:25 UTC on 2026-12-25, seven hours into this session, the last ECO stage had ended with a clean
-route, and fill, the final database, the views, sign-off and the own checks were still ahead of the run,
-about two hours of work at this pass's pace, so sign-off could not end within the session. This record gives what the run had reached; no sign-off figure of this pass exists.
+At 16:40 UTC on 2026-12-25, seven and a half hours into this session, the run had its final database and
+GDS and was writing the views; sign-off (70 to 85 minutes) and the rest of the own checks were still ahead
+of it, so sign-off could not end within the session. A trial that removed every signal wire of the ECO's
+first-round result and routed the whole block again, as a test of the next step below, was started at
+15:05 UTC and had not ended either (19,563 violations after its first iteration). This record gives what the run had reached; no sign-off figure of this pass exists.
 
 What the pass shows so far:
 

@@ -22,7 +22,7 @@ against 41.7 ps, which also fails the plan's 30 ps in the own port-skew check. `
 open item with its figure, cause and attempts. The figures below are that run's. The flow at commit 8443225
 differs from it in the clock tree stage (each clock gate is moved to its registers before its clock column
 is chosen, the cause of bank 9's late leaf) and in the last ECO stage (it reads the clock pins again); its
-run, "Fifth full pass", had ended its last ECO stage with a clean route when its session ended, so no sign-off figure of that
+run, "Fifth full pass", had its final database (setup +16.7 ps and hold +9.3 ps in the flow's final report) but not its sign-off when its session ended, so no sign-off figure of that
 flow exists yet.
 
 **RTL freeze.** The RTL was frozen at commit f493cf1 with the outline fixed from the 48% starting
@@ -76,7 +76,8 @@ Open, each in `signoff/pending` with its figure, cause and attempts:
   leaf, which lies after the mean: its clock gate took its clock from a column 148 um away, through a
   long-wire repair buffer. The tree stage now moves each clock gate to its registers before it chooses the
   column; on run "Fifth full pass" the ECO's reading of the routed tree found 3 port registers more than 27 ps
-  after the mean (248 on the fourth pass), but sign-off has not read it;
+  after the mean (248 on the fourth pass), and the own check reads 35.3 ps at SS (33.1 ps at FF) on its final
+database, at an egress register of packer 1, still over the plan's 30 ps; sign-off has not read it;
 - clock-pin slew 65.6 ps against 60 ps at TT at one pin, whose net the ECO's last routes changed; the last
   ECO stage now reads the clock pins again, not yet run to its end;
 - on run "Fifth full pass" the ECO's router stopped twice on a pin without an access point (DRT-1231), each
