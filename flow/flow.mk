@@ -111,7 +111,9 @@ $(eval $(call stage,5_3_eco,5_2_route,eco,$(LATE_INPUTS) $(FLOW_SCRIPTS)/extract
 # The last ECO repairs what a new extraction of the ECO's result still shows, with shift-mode hold
 # allowed to break setup at the func period (see eco_last.tcl).
 $(eval $(call stage,5_4_eco_last,5_3_eco,eco_last,$(LATE_INPUTS) $(FLOW_SCRIPTS)/extract_spef.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_clock.tcl,$(ROUTED_ENV)))
-$(eval $(call stage,6_1_fill,5_4_eco_last,fill,,))
+# Late port registers: their branch buffers move to their loads (see eco_skew.tcl).
+$(eval $(call stage,5_5_eco_skew,5_4_eco_last,eco_skew,$(LATE_INPUTS) $(FLOW_SCRIPTS)/extract_spef.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_procs.tcl $(FLOW_SCRIPTS)/eco_clock.tcl,$(ROUTED_ENV)))
+$(eval $(call stage,6_1_fill,5_5_eco_skew,fill,,))
 $(eval $(call stage,final,6_1_fill,final,$(LATE_INPUTS),$(ROUTED_ENV)))
 
 # GDS
