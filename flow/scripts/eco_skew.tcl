@@ -18,16 +18,29 @@ file mkdir $report_dir
 # centre of the box of that branch's loads, where the move shortens its farthest load by 20 um or
 # more. Only the moved buffers are placed again, and only their nets are routed again. A new
 # extraction then gives the figures after the move, the ECO stage's clock-pin reading, and one
-# more round of the ECO stage's repair for the paths whose clocks moved.
+# more round of the ECO stage's repair.
+#
+# Port budgets count from the register nearest the mean clock arrival, which the constraints choose
+# when they are read. The ECO stages read them before any parasitics, so their reference registers
+# were chosen on a tree without wires: on the fifth pass the flow's final report read setup +16.7 ps
+# where sign-off, and this project's own timing session with the same extraction, read -6.4 ps at SS
+# from rd1_valid to request1_address_q[5]. This stage reads the extraction first, then the
+# constraints, then the extraction again, since a load set after the parasitics is timed wrongly
+# until they are read again.
 source $::env(FLOW_SCRIPTS)/corner_libraries.tcl
-set ::clock_tree_built 1
-read_sdc $::env(STAGE_SDC)
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set eco_needed {extract summary snapshot net_signature repair_round route_eco}
 source $::env(FLOW_SCRIPTS)/eco_procs.tcl
+
+extract $::env(STAGE_INPUT) start
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::corner_names {
+    read_spef -corner $corner [file rootname $::env(STAGE_OUTPUT)]_start.spef
+}
 
 set skew_target 27.0
 set skew_min_gain 20.0
@@ -146,7 +159,6 @@ proc destroy_changed_wires {label} {
     puts "eco skew $label: $count nets to route again"
 }
 
-extract $::env(STAGE_INPUT) start
 summary start
 set late [late_port_registers start $skew_target]
 
@@ -211,50 +223,53 @@ dict for {name branch} $branches {
         $name [skew_um $bx] [skew_um $by] [skew_um $cx] [skew_um $cy] [llength $loads] [skew_um $far_now] [skew_um $far_new]]
     lappend moved $inst
 }
+set spef [file rootname $::env(STAGE_OUTPUT)]_start.spef
 if {[llength $moved] == 0} {
-    puts "eco skew: no branch buffer moved; the database passes unchanged"
-    write_db $::env(STAGE_OUTPUT)
-    exit
-}
-
-# Only the moved buffers are placed again.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    puts "eco skew: no branch buffer moved"
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_skew.rpt
+} else {
+    # Only the moved buffers are placed again.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach inst $moved {
-    lassign [skew_centre $inst] bx by
-    puts [format "eco skew: %s placed at (%.1f, %.1f) um" [$inst getName] [skew_um $bx] [skew_um $by]]
-}
-summary placed
-late_port_registers placed $skew_target
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach inst $moved {
+        lassign [skew_centre $inst] bx by
+        puts [format "eco skew: %s placed at (%.1f, %.1f) um" [$inst getName] [skew_um $bx] [skew_um $by]]
+    }
+    summary placed
+    late_port_registers placed $skew_target
 
-destroy_changed_wires moved
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_skew.rpt
-global_connect
-route_eco skew
+    destroy_changed_wires moved
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_skew.rpt
+    global_connect
+    route_eco skew
 
-# AFTER THE MOVE
-# A new extraction; the ECO stage's clock-pin reading (port registers as they are); one round of the
-# ECO stage's repair on it, for the paths whose launch or capture clock moved.
-set moved_db [file rootname $::env(STAGE_OUTPUT)]_moved.odb
-write_db $moved_db
-extract $moved_db moved
-summary moved
-late_port_registers moved $skew_target
+    # A new extraction of the moved result.
+    set moved_db [file rootname $::env(STAGE_OUTPUT)]_moved.odb
+    write_db $moved_db
+    extract $moved_db moved
+    file delete $moved_db
+    set spef [file rootname $::env(STAGE_OUTPUT)]_moved.spef
+    summary moved
+    late_port_registers moved $skew_target
+}
+
+# REPAIR
+# The ECO stage's clock-pin reading (port registers as they are) and one round of its repair, now
+# against port budgets measured on extracted wires, and for the paths whose clocks moved.
 snapshot
 set eco_clock_skip_ports 1
 source $::env(FLOW_SCRIPTS)/eco_clock.tcl
-repair_round skew_repair [file rootname $::env(STAGE_OUTPUT)]_moved.spef
-file delete $moved_db
+repair_round skew_repair $spef
 
 set violations [check_antennas -report_file $report_dir/eco_skew_antennas.rpt]
 if {$violations > 0} {

@@ -9,14 +9,19 @@ write_def $base.def
 write_verilog $base.v
 
 # EXTRACTED TIMING
-# The kit has one set of extraction rules, so both corners read the same parasitics.
+# The kit has one set of extraction rules, so both corners read the same parasitics. The constraints
+# choose the port budgets' reference register when they are read, so they follow the parasitics
+# (see eco_skew.tcl), which are read again after them for the loads that they set.
 source $::env(FLOW_SCRIPTS)/corner_libraries.tcl
-set ::clock_tree_built 1
-read_sdc $::env(STAGE_SDC)
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $base.spef
+foreach corner $corner_names {
+    read_spef -corner $corner $base.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
 foreach corner $corner_names {
     read_spef -corner $corner $base.spef
 }
