@@ -121,7 +121,7 @@ proc late_port_registers {label target} {
 # A cell's centre, in doubled database units.
 proc skew_centre {inst} {
     set box [$inst getBBox]
-    return [list [expr {($box xMin) + ($box xMax)}] [expr {($box yMin) + ($box yMax)}]]
+    return [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]]
 }
 
 proc skew_um {value} {
