@@ -16,7 +16,8 @@ file mkdir $report_dir
 # This stage extracts the last ECO stage's result, finds the port registers more than the ECO's
 # 27 ps target after the mean, and moves the branch buffer that feeds each one's leaf buffer to the
 # centre of the box of that branch's loads, where the move shortens its farthest load by 20 um or
-# more. Only the moved buffers are placed again, and only their nets are routed again. A new
+# more, and does the same with the driver of any clock pin whose slew the ECO reads over 45 ps.
+# Only the moved buffers are placed again, and only their nets are routed again. A new
 # extraction then gives the figures after the move, the ECO stage's clock-pin reading, and one
 # more round of the ECO stage's repair.
 #
@@ -44,6 +45,7 @@ foreach corner $::corner_names {
 
 set skew_target 27.0
 set skew_min_gain 20.0
+set skew_slew_limit 45.0
 
 proc skew_pin {cell name} {
     foreach pin [get_pins -of_objects $cell] {
@@ -179,6 +181,26 @@ foreach entry $late {
     puts [format "eco skew: %s %.1f ps late, leaf %s, branch %s" [get_full_name $pin] $offset \
         [get_full_name $leaf] [get_full_name $branch]]
     dict set branches [get_full_name $branch] $branch
+}
+
+# Clock pins over the ECO's 45 ps slew reading: on the fifth pass sign-off read 62.8 ps at TT at
+# gen_bank[7].u_bank.command_row_q[0], a register on bank 5's branch net clknet_2_3_0 beside ten leaf
+# buffers. Its driver was already a BUFx24, the largest size, with 13 ps at its output; the slew came
+# from the net's wire, 46 um from the driver to that register. The driver of each such pin is moved
+# under the same rule as a late register's branch buffer.
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $skew_slew_limit} {
+        continue
+    }
+    set driver [skew_driver [get_nets -of_objects $pin]]
+    if {$driver eq "" || ![regexp {^BUF} [get_property $driver ref_name]]} {
+        puts [format "eco skew: %s slew %.1f ps, its clock is not driven by a buffer" [get_full_name $pin] $slew]
+        continue
+    }
+    puts [format "eco skew: %s slew %.1f ps, driver %s (%s)" [get_full_name $pin] $slew \
+        [get_full_name $driver] [get_property $driver ref_name]]
+    dict set branches [get_full_name $driver] $driver
 }
 
 global_route -congestion_report_file $report_dir/congestion_eco_skew_start.rpt
