@@ -149,5 +149,29 @@ R11 and R12. Every fix below is in the plan and the interface specification, and
      - minor
      - The tree stage moves each clock gate to the centre of its registers before it chooses the gate's
        column.
-     - the tree stage's leaf arrivals and the ECO's clock reading on the run record "Fifth full pass"; sign-off
-       has not read that pass
+     - the tree stage's leaf arrivals and the ECO's clock reading on the run record "Fifth full pass", and
+       sign-off's port-skew item, which passes on that pass's final database
+   * - R18
+     - Port budgets measured on a tree without wires
+     - The constraints choose the register nearest the mean clock arrival as the port budgets' reference when
+       they are read, and every stage from the clock tree on read them before any parasitics. On the fifth
+       full pass that register lay 14 ps before the mean at global route and about 35 ps before it on the
+       final extraction, so the flow's final report read setup +16.7 ps where sign-off read -6.4 ps at
+       ``rd1_valid``, and input hold paths read harder than they are.
+     - minor
+     - A stage reads its parasitics first, then the constraints, then the parasitics again (for the loads
+       that the constraints set). The late-register ECO stage and the final report do so; the stages from
+       the clock tree to the last ECO stage keep the old order until the next full pass, since changing
+       them reruns the pass.
+     - the run record "Late-register ECO stage"
+   * - R19
+     - A branch buffer of the tree far from its loads
+     - The tree builder left branch buffers at one end of their loads: on the fifth full pass bank 5's
+       ``clkbuf_2_2_0`` sat 84 um above its farthest leaf, whose registers arrived 35.3 ps after the mean,
+       and ``clkbuf_2_3_0``, a BUFx24, drove a register 46 um away at 62.8 ps of slew at TT. No larger size
+       and no delay helps either.
+     - minor
+     - After the last ECO stage, the driver of a port register's leaf that lies more than 27 ps late, and
+       of a clock pin over 45 ps of slew, moves to the centre of its loads' box where that shortens its
+       farthest load by 20 um or more; only its nets are routed again, and one more repair round follows.
+     - the run record "Late-register ECO stage"

@@ -255,6 +255,13 @@ together and never cut apart, so every path between them is an ordinary timed pa
 In ``shift`` we leave ``scan_en`` free with an input delay. OpenSTA passes no edge through an ICG whose test
 enable is held at 1, so holding it would leave the gated capture registers untimed.
 
+Port budgets count from the register nearest the mean clock arrival, which the constraints choose when
+they are read. A session reads its parasitics before the constraints, and again after them for the loads
+that they set, so that register is chosen on the wires that the session times (design review R18). The
+late-register ECO stage and the final report follow that order; the stages from the clock tree to the last
+ECO stage still read the constraints first, which on the fifth full pass put the reference about 35 ps
+before the mean of the routed tree, and they change at the next full pass.
+
 Clock tree
 ^^^^^^^^^^
 
@@ -273,7 +280,10 @@ gate whose registers are all port registers and all early gets delay at its cloc
 register more than 27 ps early (the 30 ps budget less the 10% by which the ECO's reading runs above
 sign-off's) gets delay at its own clock pin. The ECO's two rounds and the last ECO stage each read the clock
 pins on a new extraction and upsize a clock driver whose pins see more than 45 ps at any corner, against
-sign-off's 60 ps at TT.
+sign-off's 60 ps at TT. A late port register cannot be delayed into place, and a BUFx24 has no larger size,
+so a last stage after the ECO moves the driver of a leaf whose port registers lie more than 27 ps late, or
+of a clock pin over 45 ps, to the centre of its loads' box where that shortens its farthest load by 20 um or
+more, routes only its nets again, and repairs once more on a new extraction (design review R19).
 
 The scan chains are stitched in clock-leaf order: along the stitch loop the flops are grouped by the column
 whose tap clocks them and by clock gate, so that most shift paths join two flops of one leaf and need no

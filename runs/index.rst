@@ -210,14 +210,14 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
    * - N = 10, clock gates moved to their registers before the tree, clock-pin reading in the last ECO
        stage
      - 8443225
-     - last ECO stage (fill, final and sign-off not reached in the session)
-     - +16.5 (stage estimate)
-     - 0 (stage estimate)
-     - +10.0 (stage estimate)
+     - final, GDS, sign-off (views of 5da38ca)
+     - -6.4 (sign-off; +16.7 in the flow's final report, whose port budgets were measured without wires)
+     - -29.3 (9 endpoints, on the next stage's extraction)
+     - +10.0 (sign-off, every mode)
      - 0
-     - 0 in the last ECO stage's router (583 and 887 after the ECO's rounds)
+     - 0 (sign-off's checker)
      - 9,371.1
-     - Fifth full pass
+     - Fifth full pass, section "Sign-off of the final database"
 
 ``runs/signoff.csv`` holds the main figures of the fourth full pass after its last ECO stage; ``signoff run --record`` wrote it
 (through ``make signoff SIGNOFF_FLAGS=--record``), and the sign-off's record check compares later runs

@@ -206,3 +206,53 @@ Next steps
 - Read the ``wr_data`` hold paths of this pass against the fourth pass's (clock arrival of each bank's
   write-data leaf against the mean, and the input budgets that count from it) before the next pass, and
   judge the answer at the tree stage and global route.
+
+Sign-off of the final database
+------------------------------
+
+In the next session (2026-12-25, from 17:04 UTC) the views of this database were committed (commit 5da38ca)
+and ``make THREADS=8 signoff SIGNOFF_FLAGS=--record`` ran in a worktree at that commit, reusing the pass's
+stages by their content stamps (sign-off 3,583 s, then the own checks and their runs on damaged inputs).
+Its lines:
+
+.. code-block:: text
+
+   FAIL  slack        52 of 54 items passed, 488 s
+           fail setup/func/SS: -0.006434 ns (at least 0), rd1_valid to request1_address_q[5]$_DFFE_PP_/D; 9 of 21733 endpoints miss, by 0.03 ns in all
+           fail setup/bist/SS: -0.006434 ns (at least 0), rd1_valid to request1_address_q[5]$_DFFE_PP_/D; 9 of 21732 endpoints miss, by 0.03 ns in all
+   PASS  ir           2 of 2 items passed, 1086 s
+   PASS  routing      5 of 5 items passed, 1534 s
+   PASS  drc          3 of 3 items passed, 1870 s
+   FAIL  clocks       21 of 25 items passed, 3575 s
+           fail pending/port_skew/*/FF/clk: nothing fails under the pending row masirah_ere:clocks:port_skew/*/FF/clk: remove the row
+           fail slew/func/TT: 62.831 ps (at most 60), gen_bank[7].u_bank.command_row_q[0]$_DFF_P_/CLK; 1 of 9437 pins over
+   SIGNOFF FAIL masirah_ere (not signed off): 26 passed; failed: slack, clocks; not applicable: lock, frozen, antenna, levels, faults, record
+
+   port_skew  worst port register 35.3 ps from its clock's mean in func and bist, limit 30 ps, at u_packer1.eg_data[240]$_SDFFE_PP0P_ (func, slow)  FAIL
+
+(``lock`` reads not applicable in that worktree, which lies outside the project folder; ``slew`` failed
+alike in ``bist`` and ``shift``.) Every other own check passed: scan shift (24 chains), four-state,
+memory margin (119.3 ps), SLVT 15.6%, utilization 49.87%, macro observation, BIST on the netlist, views.
+Hold passed at +10.0 ps.
+
+- Sign-off's port-skew item now passes: the pending row for it is no longer needed. This is the first
+  sign-off reading of the tree-stage fix of this pass.
+- Setup: the flow's final report had read +16.7 ps. The reason is in the order of the flow's sessions: the
+  constraints choose the port budgets' reference register (the one nearest the mean clock arrival) when
+  they are read, and every stage from the clock tree on reads them before any parasitics, so that register
+  was chosen on a tree without wires. Read in one session with three corners, on this database and its
+  extraction, the constraints read first chose ``gen_bank[1].u_bank.capture_q[198]`` (425.5 ps at SS, about
+  35 ps before the mean with wires) and gave +28.7 ps on this path; read after the extraction they chose
+  ``gen_bank[2].u_bank.gen_cell_data.write_data_q[187]`` and gave -6.36 ps, against sign-off's -6.43 ps.
+- The same cause explains part of this pass's hold growth on ``wr_data``: an early reference makes every
+  input path arrive earlier. On the two passes' observed tree databases, with placement parasitics as global
+  route times them, the register that the constraints chose lay 6.6 ps (SS) and 3.7 ps (FF) before the mean on
+  the fourth pass and 14.4 ps and 13.6 ps before it on this pass, and the ``wr_data[0]`` hold path read
+  -7.6 ps and -14.8 ps at FF.
+- Clock-pin slew: 62.8 ps at TT (65.6 ps on the fourth pass), at the same register. It hangs on bank 5's
+  branch net ``clknet_2_3_0_clock_tap_bank5_net`` beside ten leaf buffers; the driver is a BUFx24, the
+  largest size, with 13 ps at its output, and the slew comes from the wire, 46 um from the driver to the
+  register. Sign-off's TT extraction and the flow's gave the same figure on that pin.
+
+Both findings, and the own check's late leaf, are taken up by the late-register ECO stage (record
+"Late-register ECO stage").
