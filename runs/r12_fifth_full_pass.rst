@@ -176,18 +176,17 @@ At 16:40 UTC on 2026-12-25, seven and a half hours into this session, the run ha
 GDS and was writing the views; sign-off (70 to 85 minutes) and the rest of the own checks were still ahead
 of it, so sign-off could not end within the session. A trial that removed every signal wire of the ECO's
 first-round result and routed the whole block again, as a test of the next step below, was started at
-15:05 UTC and had not ended either (19,563 violations after its first iteration). This record gives what the run had reached; no sign-off figure of this pass exists.
+15:05 UTC and had not ended either (19,563 violations after its first iteration). The section "Sign-off of the final database" below gives the sign-off that ran in the next session.
 
 What the pass shows so far:
 
 - The cause of the late write-data leaf is gone at the tree stage (bank 9's leaf 393 to 402 ps, not the
   latest) and at the ECO's reading of the routed tree (3 ``clk`` port registers more than 27 ps after the
-  mean, against 248). Whether the port-skew items now pass is for sign-off to read, and it has not.
+  mean, against 248). Sign-off's port-skew item passes on the final database (section below).
 - Hold repair grew in all: by the stage logs 6,195 buffers at the tree stage, 1,677 at global route and
   1,279, 2 and 1,280 in the ECO's two rounds, 10,433 against 9,491 on the fourth pass after the same stages
   (5,944, 264 and 3,283), nearly all on ``wr_data``. Global route found 1,651 endpoints where the fourth
-  pass's found 243. Why this pass's tree needs more hold delay on the write-data inputs was not read in this
-  session.
+  pass's found 243. Part of the cause is the port budgets' reference register, chosen before parasitics (section below).
 - The ECO's router did not converge in its first round: two DRT-1231 stops, each retry starting from the
   unfinished wires of the one before, and 583 violations left in the north band's top rows. The second round
   stopped on DRT-1231 too and ended with 887 violations, which the last ECO stage's router then cleared to
