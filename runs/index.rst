@@ -218,7 +218,18 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - 0 (sign-off's checker)
      - 9,371.1
      - Fifth full pass, section "Sign-off of the final database"
+   * - fifth pass with the late-register ECO stage (branch buffers moved to their loads, constraints read
+       after the extraction)
+     - f83115e (sign-off at 8ee300e)
+     - final, GDS, sign-off: SIGNOFF PASS
+     - +9.7
+     - 0
+     - +10.0 (every mode)
+     - 0
+     - 0 (sign-off's checker)
+     - 9,371.8
+     - Late-register ECO stage
 
-``runs/signoff.csv`` holds the main figures of the fourth full pass after its last ECO stage; ``signoff run --record`` wrote it
+``runs/signoff.csv`` holds the main figures of run "Late-register ECO stage"; ``signoff run --record`` wrote it
 (through ``make signoff SIGNOFF_FLAGS=--record``), and the sign-off's record check compares later runs
 with it.
