@@ -135,3 +135,8 @@ What is left
 - The run was built from the fifth pass's stages by content stamps; no uninterrupted ``make signoff`` from
   an empty build has run on this flow.
 
+- The stage shares code with the ECO stages that it could not change without rerunning them:
+  ``duplicates --change --base db67027`` lists four pairs (the procedure loader of ``eco_procs.tcl`` and
+  ``eco_last.tcl``, the port-register list of ``eco_skew.tcl`` and ``eco_clock.tcl``, and the stage
+  headers of ``eco_skew.tcl``, ``eco.tcl`` and ``eco_last.tcl``). They are folded together when those
+  stages change at the next full pass.
