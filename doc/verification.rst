@@ -110,3 +110,14 @@ and views beside the sign-off run. All pass but the port-register skew, 43.3 ps 
 corner on bank 9's write-data leaf, which lies after the mean. All eleven fault runs rejected their damaged
 inputs. The RTL change of that pass (a broadcast register copy in every bank) passed bench, coverage and
 mutants with the same three control survivors as before.
+
+On the fifth full pass (run "Fifth full pass") the nine own checks ran on the final database after its
+sign-off run, through ``make signoff``. All pass but the port-register skew, 35.3 ps against 30 ps at SS
+at three egress registers of packer 1, after the mean. Each fault run rejected its damaged input (twelve
+rejections, two of them in the macro-observation check).
+
+On run "Late-register ECO stage" the nine own checks ran on the final database, netlist and views after
+its sign-off run (``SIGNOFF PASS``), through ``make signoff``, and all pass: port-register skew 26.8 ps at SS
+against 30 ps, scan shift (24 chains of 392 to 394 flops), four-state, memory margin 116.1 ps, SLVT 15.6%,
+utilization 47.34% at the start, macro observation (3,036 of 3,036), BIST on the netlist (4 of 4 runs) and
+the views (0 disagreements). @FAULTS@

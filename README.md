@@ -59,6 +59,9 @@ registers in every bank (commit d0f5009, run "Fourth full pass", design review r
 | macro inputs observed | all | 3,036 of 3,036 | own check, run "Late-register ECO stage" |
 | hand-off views agree | pins, directions and outline | 0 disagreements on 3,315 signal pins between the LEF, the three timing models and the two netlists; the LEF has the frozen outline | own check, run "Late-register ECO stage" |
 
+Run "Late-register ECO stage" is the flow of commit f83115e, with its views and sign-off at commit 8ee300e
+(its record has the same title); the other runs are named in the runs table.
+
 Timing that rests on the fakeram macro views is an estimate, since the kit gives one typical view of the
 macro.
 
