@@ -120,4 +120,5 @@ On run "Late-register ECO stage" the nine own checks ran on the final database, 
 its sign-off run (``SIGNOFF PASS``), through ``make signoff``, and all pass: port-register skew 26.8 ps at SS
 against 30 ps, scan shift (24 chains of 392 to 394 flops), four-state, memory margin 116.1 ps, SLVT 15.6%,
 utilization 47.34% at the start, macro observation (3,036 of 3,036), BIST on the netlist (4 of 4 runs) and
-the views (0 disagreements). @FAULTS@
+the views (0 disagreements). Each fault run rejected its damaged input (twelve rejections, two each in the
+macro-observation and views checks).
