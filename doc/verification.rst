@@ -114,7 +114,7 @@ mutants with the same three control survivors as before.
 On the fifth full pass (run "Fifth full pass") the nine own checks ran on the final database after its
 sign-off run, through ``make signoff``. All pass but the port-register skew, 35.3 ps against 30 ps at SS
 at three egress registers of packer 1, after the mean. Each fault run rejected its damaged input (twelve
-rejections, two of them in the macro-observation check).
+rejections, two each in the macro-observation and views checks).
 
 On run "Late-register ECO stage" the nine own checks ran on the final database, netlist and views after
 its sign-off run (``SIGNOFF PASS``), through ``make signoff``, and all pass: port-register skew 26.8 ps at SS
