@@ -10,6 +10,7 @@ SIGNOFF_FLAGS ?=
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: ci check-function test-model signoff clean
 

@@ -266,7 +266,8 @@ synchronizer of its own domain.
      - memories
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - slot counter, every pipeline valid, packer residues, egress outputs, readies, BIST state and results
+     - slot counter, every pipeline valid, packer residues, egress outputs, readies, BIST state and results,
+       event counters (ECO)
      - kept
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
@@ -433,6 +434,41 @@ bytes whose ``axi_wstrb`` bit is set.
      - RO
      - 0
      - reserved
+   * - 0x020
+     - ``COUNTER_CTRL`` (ECO)
+     - 0
+     - ``CLEAR``
+     - WO
+     - 0
+     - a write of 1 with ``axi_wstrb[0]`` set clears the three event counters, reads 0
+   * -
+     -
+     - 31:1
+     -
+     - WO
+     - 0
+     - reserved, writes are ignored, reads 0
+   * - 0x024
+     - ``READ_COUNT0`` (ECO)
+     - 31:0
+     - ``COUNT``
+     - RO
+     - not reset by ``axi_rst_n``
+     - read requests accepted on port 0, modulo 2^32
+   * - 0x028
+     - ``READ_COUNT1`` (ECO)
+     - 31:0
+     - ``COUNT``
+     - RO
+     - not reset by ``axi_rst_n``
+     - read requests accepted on port 1, modulo 2^32
+   * - 0x02c
+     - ``REBUILD_COUNT`` (ECO)
+     - 31:0
+     - ``COUNT``
+     - RO
+     - not reset by ``axi_rst_n``
+     - reads served by reconstruction, modulo 2^32
    * - 0x100 + 4m
      - ``BIST_FAIL_ADDR`` m
      - 7:0
@@ -455,7 +491,9 @@ bytes whose ``axi_wstrb`` bit is set.
      - 0
      - macro m failed in the last run, the same as bit m of ``BIST_FAIL_MAP``
 
-The reset column gives the value after ``axi_rst_n``. A read of ``BIST_CTRL`` returns 0 with ``OKAY``. The
+The reset column gives the value after ``axi_rst_n``. A read of ``BIST_CTRL`` or ``COUNTER_CTRL`` returns 0
+with ``OKAY``. The registers marked ECO were added in release 1.2 by a functional ECO on the routed database
+of release 1.1. Release 1.1 answers their addresses with ``SLVERR``. The
 figures in parentheses hold for N = 10, the configuration that is built.
 
 A read of an address outside the table returns 0 with ``SLVERR``, and a write there is ignored with
@@ -465,6 +503,45 @@ The BIST results are carried into the register domain by pipeline registers. A r
 ``clk`` cycles or more after an event sees it, where the event is the B handshake of a ``START`` write, the
 edge that samples a rising ``bist_start``, or the rise of ``bist_done``. ``BUSY`` reads 1 from then on until the run ends, and
 ``DONE``, ``FAIL``, the map and the addresses are cleared by a start and by a core reset.
+
+Event counters
+^^^^^^^^^^^^^^
+
+Three 32-bit counters on ``clk`` count events of the read ports. ``READ_COUNT0`` and ``READ_COUNT1`` count the
+requests accepted on port 0 and port 1. ``REBUILD_COUNT`` counts the edges at which both ports accept a request
+for the same bank, which is each read that is served by reconstruction (the rebuilt cell is port 1's). A
+bank field of N or more never counts as a rebuild. Each counter wraps from 2^32 - 1 to 0.
+
+A request accepted at edge A is counted at edge A+1. A read of a counter returns all 32 bits as they stand in
+one ``clk`` cycle. With Y the ``axi_clk`` edge at which ``axi_rvalid`` rises for the read, which is also an
+edge of ``clk``, the value read counts every event accepted at an edge up to and including Y-2, and none
+accepted at Y-1 or later. So a read taken while traffic runs returns a count that is exact for that edge and
+never mixes two counts.
+
+A write of ``COUNTER_CTRL.CLEAR`` clears all three counters together. With X the ``axi_clk`` edge at which
+``axi_bvalid`` rises for that write, the counters are written with zero at ``clk`` edges X+1 and X+2. Events
+accepted at edges up to and including X+1 are not in the count after the clear, and events accepted at X+2
+and later are. So where a clear and a count meet at one edge, the clear wins and the event is lost. A clear
+written during a BIST run or with the ports idle behaves the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - counters
+   * - core reset alone (``rst_n``)
+     - cleared at every edge at which the core is in reset (E0+4 to R0+3). Requests accepted up to E0+1 are
+       counted and then cleared. Requests accepted at R0+4 and later are counted. No AXI transfer is
+       accepted from E0+4 to R0+3, and the first read accepted after that returns the events since R0+4
+   * - register reset alone (``axi_rst_n``)
+     - not changed, and counting goes on. A clear whose B response had not yet been raised is lost. A read
+       accepted at G0+2 or later returns the running count
+   * - both resets
+     - as for the core reset
+   * - ``bist_mode`` high
+     - not changed, since the read ports accept nothing. BIST never clears them
+   * - scan shift
+     - the counter flops are scan cells, so their contents are lost. A core reset clears them afterwards
 
 At N = 10 the map covers 22 macros. Macro m is reported in bit m of ``BIST_FAIL_MAP`` and in
 ``BIST_FAIL_ADDR`` m, as listed below.

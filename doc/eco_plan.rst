@@ -1,0 +1,153 @@
+Counter ECO plan
+================
+
+Release 1.2 adds three 32-bit event counters to the register map of Masirah-ERE: read requests accepted
+on port 0, read requests accepted on port 1, and reads served by reconstruction. The change is made as a
+functional ECO on release 1.1's final database. Release 1.1's RTL, constraints, testbench and flow stay
+as they are, so that ``make`` still rebuilds its database, and the ECO is a script on that database. The
+interface specification gives the registers (section "Event counters"); this note covers how the change is
+built into the routed block and what it may change.
+
+The change
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - ``ere_counters`` (new)
+     - three counters on ``clk``, reset by the core reset and by a clear, each incremented from the request
+       registers (``request_valid_q`` and the bank fields of ``request0_address_q`` and
+       ``request1_address_q``) at H+1. A rebuild is counted where both requests are valid and name one data
+       bank, the same decision that every bank makes
+   * - ``ere_regs``
+     - ``COUNTER_CTRL`` (0x020), ``READ_COUNT0`` (0x024), ``READ_COUNT1`` (0x028), ``REBUILD_COUNT``
+       (0x02c) in the decode, the counters in the read multiplexer, and ``counter_clear_pulse``, a register
+       on ``axi_clk`` set like ``bist_start_pulse`` by a write of 1 to ``CLEAR``
+   * - ``masirah_ere``
+     - the instance of ``ere_counters`` and its connections
+
+The counters are read without a copy in the register domain. ``axi_clk`` is ``clk`` divided by two and
+synchronous, so the path from a counter flop through the read multiplexer into ``rdata`` is an ordinary
+timed path of one ``clk`` period (833 ps), and all 32 bits are taken at one edge. The clear pulse is high
+for one ``axi_clk`` cycle, which the counters see at two ``clk`` edges, and it is a timed path of one
+``clk`` period the other way. No crossing is added, and no constraint changes.
+
+Patches and synthesis
+---------------------
+
+Every change to a frozen file is a patch in ``eco/counters/``: ``rtl.patch`` (the RTL and the design's file
+list), ``tb.patch`` (the testbench) and ``model.patch`` (the reference model and its tests). ``make``
+applies them to a copy in ``build/eco/src`` and synthesises the copy with the base's settings.
+
+ABC maps the whole flattened design at once, so the mapped netlists of 1.1 and of the patched RTL differ far
+beyond the patch: the patched netlist has 11.7% SLVT cells where 1.1's had 25.3%, and no output cone of
+the two netlists has the same gates. The registers that changed are therefore found on generic gate
+netlists of both designs, written by Yosys from synthesis's own reading of the sources before mapping,
+where logic that the patch did not touch comes out gate for gate the same. A register changed where the
+structure of any of its inputs' cones differs, or where it is new.
+
+The synthesised patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+   * - changed registers
+     - 131: the 96 counter flops, ``rdata[31:0]``, ``rresp[1]``, ``bresp[1]`` and ``counter_clear_pulse``
+   * - of which new flops
+     - 105: the 96 counter flops, ``counter_clear_pulse`` and ``rdata[29:22]``, which 1.1's synthesis had
+       merged or tied because 1.1's map had no ones there
+   * - changed outputs
+     - 8: ``axi_rdata[30:23]``, whose port buffers take the new cones
+   * - cells copied from the patched netlist
+     - 1,010: 905 gates of the changed registers' input cones and the 105 new flops
+   * - cells of 1.1 swept as dead
+     - 445, the old read multiplexer and decode
+   * - nets that the patch touches
+     - 1,886: new nets, nets that gain or lose a pin, and the clock, scan enable and scan input nets of the
+       flops that the new ones join
+
+The figures are the patch script's own (``build/eco/flow/eco_1_patch.log``), and they follow from the
+patches and release 1.1's database alone.
+
+Placing the patch
+-----------------
+
+Each copied cell starts at the mean place of the cells it connects to, new ones included, which settles
+in a few dozen passes, and the fill is removed. Every start cell is then LOCKED and only the patch's cells
+are legalised into the free rows beside those places. The read multiplexer lands beside ``rdata`` in the
+west region, and the counters between it and the request registers.
+
+Clock leaves
+------------
+
+The new flops are not given a tree of their own. Each hangs on the leaf of the nearest flop of its clock
+that sits on a tree leaf (a net of the tree builder, ``clknet_*``) reaching its clock port through buffers
+alone, so never behind a clock gate or a port register's delay buffers. A leaf takes two new flops at
+most.
+
+The skew stays in budget because a new flop shares its neighbour's leaf, and its clock pin is within a few
+microns of wire of that neighbour's, so its arrival is its neighbour's to within a picosecond. The counters
+are not port registers, so the 30 ps port budget does not apply to them, and ``rdata`` and the clear
+pulse keep the leaves of the ``axi_clk`` domain. A leaf of the tree drives up to some tens of flops, and two
+more clock pins of a SDFHx1 (about 0.6 fF each) add a few percent to its load, so its slew, 35 ps or less
+at TT on release 1.1 against sign-off's 60 ps, moves by about a picosecond. The final report of the ECO
+gives the leaves' slew on the extracted wires.
+
+Scan
+----
+
+A new flop enters the chain of the flop whose leaf it shares, just ahead of it, and takes that flop's
+scan enable. Each chain takes at most five new flops (the 105 shared over the 24 chains, plus one), so the
+chains go from 392 to 394 flops to 392 to 400, 2.0% apart against the 5% allowed. Every new flop is a SDFH of
+the size and flavour that synthesis chose, so every counter flop is a scan flop on a chain. No chain
+changes clock domain at a new flop, since the flop ahead of it is of the same clock.
+
+Repair and routing
+------------------
+
+The nets that the patch left alone keep release 1.1's extracted wires, and the patch's nets are estimated
+from placement. The repair then fixes slew and capacitance with the scan and BIST cases lifted, setup
+below zero and hold below 5 ps in ``func``, and hold on the scan paths with ``scan_en`` free. Every start
+cell is do-not-touch during the repair, so it buffers and sizes only the patch's cells, and the 5 ps hold
+margin lies under the margins to which release 1.1 was repaired, so its passing paths are left alone. The
+repair's cells are legalised with the start cells LOCKED, the wires of every net that the patch touched or
+whose pins the repair changed are removed, and the block is routed once. Fill, the final database, the
+GDS and the views follow with the base's own scripts.
+
+Frozen design and targets
+-------------------------
+
+The ECO's sign-off configuration has the same locked limits as the base and a ``[frozen]`` table that
+starts from release 1.1's final database. It keeps ports, pins, pin order, outline, placement and clock
+tree. The exceptions are named in the table with their reasons: the fill, which comes out and goes back,
+the 445 swept cells of the old cones, and the 105 new flops as clock-tree sinks.
+
+The ECO's own targets are goals in the same configuration, each at twice the synthesised patch's own count,
+which leaves room for the repair's buffers and no room for a second implementation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - patch
+     - bound
+   * - ``cells_added``
+     - 1,010
+     - at most 2,020
+   * - ``cells_removed``
+     - 445
+     - at most 890
+   * - ``cells_moved``
+     - 0 outside the exceptions
+     - 0
+   * - ``nets_rerouted``
+     - 1,886
+     - at most 3,772
+
+Everything else is judged at the base's limits: setup and hold in every mode and corner, slew and
+capacitance, routing, DRC, LVS, IR drop, throughput, latency, die area, and equivalence of the final
+netlist with the patched RTL's synthesis.

@@ -1,0 +1,546 @@
+import argparse
+import collections
+import json
+import math
+import os
+import re
+import sys
+
+import odb
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from netlist import Netlist  # noqa: E402
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--base-synth", required=True)
+parser.add_argument("--eco-synth", required=True)
+parser.add_argument("--base-generic", required=True)
+parser.add_argument("--eco-generic", required=True)
+parser.add_argument("--top", default="masirah_ere")
+parser.add_argument("--database", required=True)
+parser.add_argument("--output", required=True)
+parser.add_argument("--report", required=True)
+parser.add_argument("--prefix", default="eco_counters")
+parser.add_argument("--leaf-limit", type=int, default=2, help="new flops on one clock leaf at most")
+args = parser.parse_args()
+sys.setrecursionlimit(100000)
+
+db = odb.dbDatabase.create()
+odb.read_db(db, args.database)
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+# PIN DIRECTIONS
+directions = {}
+for library in db.getLibs():
+    for master in library.getMasters():
+        pins = {}
+        for mterm in master.getMTerms():
+            if mterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            direction = "output" if mterm.getIoType() == "OUTPUT" else "input"
+            pins[mterm.getName()] = direction
+            pins[mterm.getName().split("[")[0]] = direction
+        directions[master.getName()] = pins
+
+BOUNDARY = re.compile(r"^(DFF|SDF|ICG|DLL|DHL|fakeram)")
+
+
+# The database escapes the brackets of instance names; ports keep them plain.
+def database_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def is_boundary(master):
+    return bool(BOUNDARY.match(master))
+
+
+# Yosys writes attributes, which the netlist reader does not take, so a plain copy is read.
+def read_netlist(path):
+    plain = os.path.join(os.path.dirname(os.path.abspath(args.report)), os.path.basename(path) + ".plain")
+    with open(path) as source, open(plain, "w") as target:
+        target.write(re.sub(r"\(\*.*?\*\)", "", source.read()))
+    return Netlist(plain, directions)
+
+
+base = read_netlist(args.base_synth)
+eco = read_netlist(args.eco_synth)
+
+
+# CHANGED REGISTERS
+# The two mapped netlists differ far beyond the patch, since ABC maps the whole design at once. Which
+# registers changed is decided on generic gate netlists of both designs, written before mapping, where
+# logic that the patch did not touch comes out the same. A net's signature there is its driving gate's
+# type and its inputs' signatures, down to registers, macros and ports, which are named.
+def generic_registers(path):
+    module = json.load(open(path))["modules"][args.top]
+    names = {}
+    for name, entry in module["netnames"].items():
+        if entry.get("hide_name"):
+            continue
+        bits = entry["bits"]
+        offset = entry.get("offset", 0)
+        for index, bit in enumerate(bits):
+            key = name if len(bits) == 1 else f"{name}[{offset + index}]"
+            names.setdefault(bit, []).append(key)
+    drivers = {}
+    for port, entry in module["ports"].items():
+        if entry["direction"] == "input":
+            for index, bit in enumerate(entry["bits"]):
+                drivers[bit] = ("port", port if len(entry["bits"]) == 1 else f"{port}[{index}]")
+    registers = {}
+    for name, cell in module["cells"].items():
+        kind = cell["type"]
+        boundary = not kind.startswith("$") or "DFF" in kind or "DLATCH" in kind
+        outputs = [pin for pin, direction in cell["port_directions"].items() if direction == "output"]
+        if boundary:
+            if kind.startswith("$"):
+                keys = names.get(cell["connections"]["Q"][0], [name])
+            else:
+                keys = [name]
+            registers[name] = (kind, cell, keys)
+        for pin in outputs:
+            for index, bit in enumerate(cell["connections"][pin]):
+                drivers[bit] = ("cell", name, pin, index)
+    memo = {}
+
+    def signature(bit):
+        if isinstance(bit, str):
+            return ("constant", bit)
+        if bit in memo:
+            return memo[bit]
+        memo[bit] = ("loop", bit)
+        driver = drivers.get(bit)
+        if driver is None:
+            result = ("undriven",)
+        elif driver[0] == "port":
+            result = driver
+        else:
+            name, pin, index = driver[1:]
+            if name in registers:
+                result = ("register", registers[name][2][0], pin, index)
+            else:
+                cell = module["cells"][name]
+                result = (cell["type"], pin, index, tuple(
+                    (input_pin, tuple(signature(b) for b in bits))
+                    for input_pin, bits in sorted(cell["connections"].items())
+                    if cell["port_directions"][input_pin] == "input"))
+        memo[bit] = hash(result)
+        return memo[bit]
+
+    entries = []
+    for name, (kind, cell, keys) in registers.items():
+        inputs = tuple((pin, tuple(signature(b) for b in bits)) for pin, bits in sorted(cell["connections"].items())
+                       if cell["port_directions"][pin] == "input")
+        entries.append((set(keys), (kind, inputs)))
+    outputs = {}
+    for port, entry in module["ports"].items():
+        if entry["direction"] == "output":
+            outputs[port] = tuple(signature(b) for b in entry["bits"])
+    return entries, outputs
+
+
+base_generic, base_outputs = generic_registers(args.base_generic)
+eco_generic, eco_outputs = generic_registers(args.eco_generic)
+# A register is known by every public name of its output, so the two designs are matched on any of them.
+base_by_key = {key: entry for keys, entry in base_generic for key in keys}
+eco_keys = {key for keys, entry in eco_generic for key in keys}
+changed_sets = []
+for keys, entry in eco_generic:
+    matches = [base_by_key[key] for key in keys if key in base_by_key]
+    if not matches or matches[0] != entry:
+        changed_sets.append(keys)
+changed_keys = set().union(*changed_sets) if changed_sets else set()
+missing = [sorted(keys)[0] for keys, entry in base_generic if not keys & eco_keys]
+if missing:
+    sys.exit(f"eco patch: registers of the base are missing from the new design: {missing[:10]}")
+changed_outputs = []
+for port, bits in eco_outputs.items():
+    for index, bit in enumerate(bits):
+        if base_outputs[port][index] != bit:
+            changed_outputs.append(port if len(bits) == 1 else f"{port}[{index}]")
+
+
+def mapped_key(name):
+    return name.rsplit("$_", 1)[0] if "$_" in name else name
+
+
+changed = []                     # (instance, pin) of the new netlist whose cone is new or changed
+new_registers = []
+found_keys = set()
+for name, (master, pins) in sorted(eco.instances.items()):
+    if not is_boundary(master):
+        continue
+    key = mapped_key(name)
+    if key not in changed_keys:
+        if name not in base.instances:
+            sys.exit(f"eco patch: {name} is new in the mapped netlist but not in the generic one")
+        continue
+    found_keys.add(key)
+    if name not in base.instances:
+        new_registers.append(name)
+    for pin, net in pins.items():
+        if directions[master].get(pin.split("[")[0]) == "input" and pin != "CLK":
+            changed.append((name, pin))
+unmapped = [sorted(keys)[0] for keys in changed_sets if not keys & found_keys]
+if unmapped:
+    sys.exit(f"eco patch: changed registers without a mapped cell: {unmapped[:10]}")
+for name in new_registers:
+    master = eco.master(name)
+    if not re.match(r"^DFFHQNx[123]_ASAP7_75t_(L|R|SL)$", master):
+        sys.exit(f"eco patch: new register {name} is a {master}, only plain flops are patched")
+print(f"eco patch: {len(changed_sets)} changed registers: {sorted(sorted(keys)[-1] for keys in changed_sets)}")
+
+# CONES TO COPY
+cone = []
+cone_seen = set()
+leaves = set()
+
+
+def collect(net):
+    drivers = eco.drivers.get(net, [])
+    if not drivers:
+        leaves.add(net)
+        return
+    instance, pin = drivers[0]
+    if is_boundary(eco.master(instance)):
+        leaves.add(net)
+        return
+    if instance in cone_seen:
+        return
+    cone_seen.add(instance)
+    master, pins = eco.instances[instance]
+    for name, input_net in pins.items():
+        if directions[master].get(name.split("[")[0]) == "input":
+            collect(input_net)
+    cone.append(instance)
+
+
+for instance, pin in changed:
+    collect(eco.pin_net(instance, pin))
+for port in changed_outputs:
+    collect(eco.net_of_port(port))
+
+print(f"eco patch: {len(new_registers)} new registers, {len(changed)} changed register inputs, "
+      f"{len(changed_outputs)} changed outputs, "
+      f"{len(cone)} cone cells, {len(leaves)} cone inputs")
+
+# DATABASE EDIT
+touched_nets = set()
+added = []
+net_map = {}
+serial = [0]
+
+
+def new_net():
+    serial[0] += 1
+    net = odb.dbNet_create(block, f"{args.prefix}_net_{serial[0]}")
+    touched_nets.add(net.getName())
+    return net
+
+
+def database_net(net):
+    """The database net that carries the new netlist's net."""
+    if net in net_map:
+        return net_map[net]
+    drivers = eco.drivers.get(net, [])
+    if not drivers:
+        bits = eco.port_nets.get(net)
+        if not bits:
+            sys.exit(f"eco patch: {net} has no driver and is no port")
+        bterm = block.findBTerm(bits[0])
+        if bterm is None or bterm.getNet() is None:
+            sys.exit(f"eco patch: no port {bits[0]} in the database")
+        result = bterm.getNet()
+    else:
+        instance, pin = drivers[0]
+        if instance in cone_seen or instance in new_registers:
+            result = new_net()
+        else:
+            inst = block.findInst(database_name(instance))
+            if inst is None:
+                sys.exit(f"eco patch: register {instance} is not in the database")
+            iterm = inst.findITerm(pin)
+            result = iterm.getNet()
+            if result is None:
+                result = new_net()
+                iterm.connect(result)
+    net_map[net] = result
+    touched_nets.add(result.getName())
+    return result
+
+
+def create(instance, master_name):
+    master = db.findMaster(master_name)
+    if master is None:
+        sys.exit(f"eco patch: no master {master_name}")
+    inst = odb.dbInst_create(block, master, instance)
+    if inst is None:
+        sys.exit(f"eco patch: could not create {instance}")
+    added.append(inst)
+    return inst
+
+
+created = {}
+for index, instance in enumerate(cone):
+    master, pins = eco.instances[instance]
+    inst = create(f"{args.prefix}_{index}", master)
+    created[instance] = inst
+for name in new_registers:
+    scan_master = re.sub(r"^DFFHQN", "SDFH", eco.master(name))
+    created[name] = create(database_name(name), scan_master)
+
+for instance, inst in created.items():
+    master, pins = eco.instances[instance]
+    for pin, net in pins.items():
+        if pin == "CLK" and instance in new_registers:
+            continue
+        inst.findITerm(pin).connect(database_net(net))
+
+old_nets = []
+for instance, pin in changed:
+    if instance in new_registers:
+        continue
+    iterm = block.findInst(database_name(instance)).findITerm(pin)
+    old = iterm.getNet()
+    iterm.disconnect()
+    iterm.connect(database_net(eco.pin_net(instance, pin)))
+    if old is not None:
+        old_nets.append(old)
+        touched_nets.add(old.getName())
+
+# Each changed output keeps its port buffer, whose input moves to the new cone.
+for port in changed_outputs:
+    net = block.findBTerm(port).getNet()
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1 or not drivers[0].getInst().getMaster().getName().startswith("BUF"):
+        sys.exit(f"eco patch: output {port} has no port buffer")
+    iterm = drivers[0].getInst().findITerm("A")
+    old = iterm.getNet()
+    iterm.disconnect()
+    iterm.connect(database_net(eco.net_of_port(port)))
+    old_nets.append(old)
+    touched_nets.add(old.getName())
+    touched_nets.add(net.getName())
+
+# SWEEP
+# The old cones' cells that now drive nothing are removed, back to registers, macros and ports.
+removed = []
+
+
+def sweep(name):
+    net = block.findNet(name)
+    if net is None or net.getBTerms():
+        return
+    drivers = []
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            drivers.append(iterm.getInst())
+        else:
+            return
+    if any(is_boundary(inst.getMaster().getName()) for inst in drivers):
+        return
+    odb.dbNet_destroy(net)
+    for inst in drivers:
+        inputs = set()
+        for iterm in inst.getITerms():
+            input_net = iterm.getNet()
+            if iterm.isInputSignal() and input_net is not None and not input_net.isSpecial():
+                inputs.add(input_net.getName())
+        removed.append((inst.getName(), inst.getMaster().getName()))
+        odb.dbInst_destroy(inst)
+        for input_name in sorted(inputs):
+            touched_nets.add(input_name)
+            sweep(input_name)
+
+
+for name in sorted({net.getName() for net in old_nets}):
+    sweep(name)
+
+# PLACES
+# Each new cell goes to the mean place of the cells that it connects to, the new ones included, which
+# settles in a few dozen passes.
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) / 2.0, (box.yMin() + box.yMax()) / 2.0)
+
+
+neighbours = {}
+for inst in added:
+    others = []
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.isSpecial() or iterm.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        if len(net.getITerms()) > 64:
+            continue
+        for other in net.getITerms():
+            if other.getInst().getName() != inst.getName():
+                others.append(other.getInst())
+    neighbours[inst.getName()] = others
+placed = {inst.getName() for inst in added}
+position = {}
+fixed = [centre(other) for others in neighbours.values() for other in others if other.getName() not in placed]
+start = (sum(p[0] for p in fixed) / len(fixed), sum(p[1] for p in fixed) / len(fixed))
+for inst in added:
+    position[inst.getName()] = start
+for step in range(60):
+    for inst in added:
+        points = [position[other.getName()] if other.getName() in placed else centre(other)
+                  for other in neighbours[inst.getName()]]
+        if points:
+            position[inst.getName()] = (sum(p[0] for p in points) / len(points),
+                                        sum(p[1] for p in points) / len(points))
+core = block.getCoreArea()
+for inst in added:
+    x, y = position[inst.getName()]
+    x = min(max(x, core.xMin()), core.xMax() - inst.getMaster().getWidth())
+    y = min(max(y, core.yMin()), core.yMax() - inst.getMaster().getHeight())
+    inst.setLocation(int(x), int(y))
+    inst.setPlacementStatus("PLACED")
+
+
+# CLOCK LEAVES AND SCAN CHAINS
+# A new flop joins the leaf of the nearest flop of its clock that sits on a tree leaf (clknet_*, so
+# not behind a port register's delay buffers) which reaches the clock port through buffers alone. It
+# enters that flop's chain just ahead of it, sharing its scan enable. Leaves take two new flops at most
+# and chains a share of them, so the leaves' loads and the chains' lengths hardly change.
+def free_clock_port(net):
+    for depth in range(40):
+        if net.getBTerms():
+            return net.getBTerms()[0].getName()
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        if not re.match(r"^(BUF|INV|CKINV|HB)", inst.getMaster().getName()):
+            return None
+        source = inst.findITerm("A")
+        if source is None or source.getNet() is None:
+            return None
+        net = source.getNet()
+    return None
+
+
+def eco_clock_port(instance):
+    net = eco.pin_net(instance, "CLK")
+    for depth in range(40):
+        bits = eco.port_nets.get(net)
+        if bits:
+            return bits[0]
+        drivers = eco.drivers.get(net, [])
+        if not drivers:
+            return None
+        driver, pin = drivers[0]
+        net = eco.pin_net(driver, "A")
+    return None
+
+
+def scan_successor_pins(net, depth=0):
+    """SI pins that the net reaches through buffers and lockup latches, with the scan outputs."""
+    found = []
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
+            found.append(iterm)
+        elif depth < 12 and re.match(r"^(BUF|HB|DLL)", master):
+            output = inst.findITerm("Y") or inst.findITerm("Q")
+            if output is not None and output.getNet() is not None:
+                found.extend(scan_successor_pins(output.getNet(), depth + 1))
+    return found
+
+
+chain_of = {}
+chain_length = collections.Counter()
+for chain in range(64):
+    bterm = block.findBTerm(f"scan_in[{chain}]")
+    if bterm is None:
+        break
+    net = bterm.getNet()
+    visited = 0
+    while net is not None and visited < 5000:
+        successors = [iterm for iterm in scan_successor_pins(net)]
+        if len(successors) != 1:
+            break
+        flop = successors[0].getInst()
+        chain_of[flop.getName()] = chain
+        chain_length[chain] += 1
+        visited += 1
+        net = flop.findITerm("QN").getNet()
+chains = len(chain_length)
+print(f"eco patch: {chains} chains traced, {min(chain_length.values())} to {max(chain_length.values())} flops")
+
+candidates = collections.defaultdict(list)
+for inst in block.getInsts():
+    name = inst.getName()
+    if name not in chain_of or "rst_sync" in name:
+        continue
+    clock = inst.findITerm("CLK").getNet()
+    if clock is None or not clock.getName().startswith("clknet_"):
+        continue
+    port = free_clock_port(clock)
+    if port is not None:
+        candidates[port].append(inst)
+
+per_chain = math.ceil(len(new_registers) / max(chains, 1)) + 1
+chain_added = collections.Counter()
+leaf_added = collections.Counter()
+hookups = []
+for name in sorted(new_registers, key=lambda n: position[database_name(n)]):
+    inst = block.findInst(database_name(name))
+    port = eco_clock_port(name)
+    if port not in candidates:
+        sys.exit(f"eco patch: no free clock leaf of {port} for {name}")
+    x, y = position[database_name(name)]
+    best = None
+    for other in candidates[port]:
+        chain = chain_of[other.getName()]
+        leaf = other.findITerm("CLK").getNet().getName()
+        if chain_added[chain] >= per_chain or leaf_added[leaf] >= args.leaf_limit:
+            continue
+        ox, oy = centre(other)
+        distance = abs(ox - x) + abs(oy - y)
+        if best is None or distance < best[0]:
+            best = (distance, other)
+    if best is None:
+        sys.exit(f"eco patch: no chain and leaf with room for {name}")
+    distance, other = best
+    chain = chain_of[other.getName()]
+    clock_net = other.findITerm("CLK").getNet()
+    scan_in = other.findITerm("SI")
+    scan_in_net = scan_in.getNet()
+    enable_net = other.findITerm("SE").getNet()
+    scan_in.disconnect()
+    scan_in.connect(inst.findITerm("QN").getNet())
+    inst.findITerm("SI").connect(scan_in_net)
+    inst.findITerm("SE").connect(enable_net)
+    inst.findITerm("CLK").connect(clock_net)
+    for net in (clock_net, scan_in_net, enable_net):
+        touched_nets.add(net.getName())
+    chain_added[chain] += 1
+    leaf_added[clock_net.getName()] += 1
+    chain_of[inst.getName()] = chain
+    hookups.append({"flop": name, "clock": port, "leaf": clock_net.getName(), "before": other.getName(),
+                    "chain": chain, "distance_um": round(distance / dbu, 1)})
+
+lengths = [chain_length[c] + chain_added[c] for c in range(chains)]
+print(f"eco patch: chains after the patch {min(lengths)} to {max(lengths)} flops, "
+      f"{100.0 * (max(lengths) - min(lengths)) / max(lengths):.1f}% apart")
+print(f"eco patch: {len(added)} cells added, {len(removed)} removed, {len(touched_nets)} nets touched")
+
+odb.write_db(db, args.output)
+with open(args.report, "w") as report:
+    json.dump({
+        "new_registers": new_registers,
+        "changed_inputs": [f"{instance}/{pin}" for instance, pin in changed],
+        "changed_outputs": changed_outputs,
+        "added": sorted(inst.getName() for inst in added),
+        "added_masters": dict(collections.Counter(inst.getMaster().getName() for inst in added)),
+        "removed": [{"name": name, "master": master} for name, master in removed],
+        "touched_nets": sorted(touched_nets),
+        "hookups": hookups,
+        "chain_lengths": lengths,
+    }, report, indent=1)
