@@ -22,13 +22,16 @@ test-model:
 	python3 -m pytest -q tests
 
 # CI
-ci: test-model check-function flow-ci
+ci: test-model check-function eco-function flow-ci
 
 # SIGN-OFF
-# The whole flow to GDS, then the signoff command on every check, the project's own checks on the
+# The base flow to GDS, then the signoff command on every check, the project's own checks on the
 # final database and netlist, and their runs on damaged inputs, side by side, since none reads
-# another's result. Each writes its own folder and log; every one runs even when another fails, and
-# the target fails if any of them did.
+# another's result. The counter ECO is built on the base's final database meanwhile, and its own
+# sign-off, checks and fault runs follow it. Each writes its own folder and log; every one runs even
+# when another fails, and the target fails if any of them did.
+ECO_CHECKS := CHECK_ODB=$(ECO_FLOW)/final.odb CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_SPEF=$(ECO_FLOW)/final.spef \
+	CHECK_FLOORPLAN_ODB=$(FLOW_BUILD)/2_2_floorplan.odb CHECK_VIEWS=$(ECO_VIEWS) CHECK_DESIGN=$(ECO_SRC)/design.json
 signoff: gds views
 	@status=0; \
 	signoff run $(CONFIG) --out build/signoff $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & signoff_pid=$$!; \
@@ -37,8 +40,18 @@ signoff: gds views
 		> build/own-checks.log 2>&1 & checks_pid=$$!; \
 	$(MAKE) --no-print-directory check-own-faults CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
 		CHECK_BUILD=build/checks-faults > build/own-faults.log 2>&1 & faults_pid=$$!; \
-	wait $$signoff_pid || status=1; wait $$checks_pid || status=1; wait $$faults_pid || status=1; \
-	for log in build/signoff.log build/own-checks.log build/own-faults.log; do echo "== $$log"; cat $$log; done; \
+	$(MAKE) --no-print-directory eco eco-views > build/eco.log 2>&1 || status=1; \
+	date -u +"counter ECO and its views ended %FT%TZ" >> $(FLOW_BUILD)/stage_times.txt; \
+	signoff run $(ECO_CONFIG) --out build/signoff-eco $(SIGNOFF_FLAGS) > build/signoff-eco.log 2>&1 & eco_signoff_pid=$$!; \
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-eco \
+		> build/own-checks-eco.log 2>&1 & eco_checks_pid=$$!; \
+	$(MAKE) --no-print-directory check-own-faults $(ECO_CHECKS) CHECK_BUILD=build/checks-eco-faults \
+		> build/own-faults-eco.log 2>&1 & eco_faults_pid=$$!; \
+	for pid in $$signoff_pid $$checks_pid $$faults_pid $$eco_signoff_pid $$eco_checks_pid $$eco_faults_pid; do \
+		wait $$pid || status=1; \
+	done; \
+	for log in build/signoff.log build/own-checks.log build/own-faults.log build/eco.log build/signoff-eco.log \
+		build/own-checks-eco.log build/own-faults-eco.log; do echo "== $$log"; cat $$log; done; \
 	date -u +"sign-off, own checks and fault runs ended %FT%TZ" >> $(FLOW_BUILD)/stage_times.txt; \
 	exit $$status
 

@@ -225,3 +225,100 @@ R11 and R12. Every fix below is in the plan and the interface specification, and
      - A budget for each stage in the plan's section "Run time", 5 hours in all at 12 threads, with the ECO
        in one stage and sign-off, own checks and fault runs side by side; each stage's time is recorded.
      - ``build/flow/stage_times.txt`` of the run record "Release 1.1 run"
+
+Counter ECO
+-----------
+
+The register map change of release 1.2 and its ECO plan were reviewed the same way, by a reading that had
+only the requirements, the plan (with the interface specification) and the ECO plan. It worked the clear
+and count collisions, each reset alone and both, the read path between the two clocks, scan and BIST
+modes, and the ECO's method. The counting, read and clear rules came out consistent with the pipeline,
+and no 32-bit read can tear. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 30 8 24 16
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R24
+     - A clear caught by a core reset had two outcomes
+     - Reading "B is valid two ``axi_clk`` cycles after the handshake" as four ``clk`` edges, a ``CLEAR``
+       write whose W is accepted at E0+3 raises B at R0+3 after the shortest reset, and its clear at R0+4
+       and R0+5 loses a request that the reset row says is counted.
+     - serious
+     - The specification now defines X and Y as the first ``axi_clk`` edge after the handshakes, as the RTL
+       has them, so such a clear has its X at R0+1 at the latest and falls inside the reset; the reset row
+       says so.
+     - bench run ``test=core_reset`` (counter read in the first cycle after the reset)
+   * - R25
+     - Chain balance without a stated mechanism
+     - Read as leaf-ordered chains over regions, 96 counter flops on about five chains would give one chain
+       412 flops or more against 392, over 5%.
+     - serious
+     - The chains take every 24th flop along the stitch loop, so every chain passes every region, and the
+       patch caps each chain at ceil(105 / 24) + 1 = 6 new flops. The plan now says both.
+     - patch log (392 to 400 flops); own scan shift check on the ECO netlist
+   * - R26
+     - No timing after the ECO's route
+     - The repair works on placement estimates and the block was routed once with nothing after, while the
+       rerouted clock leaves of the new flops move their old sinks' arrivals.
+     - serious
+     - The ECO stage extracts its routed result and times it like sign-off, and a second repair round, with
+       its own routing, runs where that shows a miss in func or shift or a slew or capacitance violation.
+     - the ECO stage's log on the run record of the counter ECO; sign-off's slack item
+   * - R27
+     - Pulse and read edges not stated in the plan
+     - If the clear pulse were set at the W handshake's next edge like the write's other effects, the
+       counters would be cleared two edges early.
+     - minor
+     - The plan states that ``counter_clear_pulse`` is set at the edge at which ``axi_bvalid`` rises and
+       ``rdata`` is loaded at the edge at which ``axi_rvalid`` rises.
+     - bench clear checks
+   * - R28
+     - A merged output flop kept its old outputs
+     - 1.1's synthesis drove ``axi_rdata`` bits 30, 26, 24 and 22 (the ones of the ID) from one flop named
+       ``rdata[30]``. The patch matched registers by any public name of their output, so bit 22 did not count
+       as changed and would have stayed on ``rdata[30]``, whose cone now carries bit 30 alone.
+     - serious
+     - Registers are named by the name that their mapped cell took, so the changed outputs are
+       ``axi_rdata[29:22]``, each on its new flop.
+     - patch log; sign-off's equivalence of the final netlist with the patched synthesis
+   * - R29
+     - New loads on the request registers
+     - The rebuild compare and the counter enables load ``request_valid_q`` and the bank fields, which start
+       the 415 um broadcast to the banks.
+     - minor
+     - No change; the ECO stage's extraction and sign-off time those paths with the new loads.
+     - ECO final timing report; sign-off's slack item
+   * - R30
+     - The new ``rdata`` flops are port registers
+     - A new ``rdata`` flop on an ``axi_clk`` leaf outside the port window would break the port budget.
+     - minor
+     - No change; their leaves are those of the nearest ``axi_clk`` flops, which are the other ``rdata``
+       and register-file flops, and the port-skew checks judge them.
+     - own port-skew check and sign-off's clocks item on the ECO database
+   * - R31
+     - Leaf slew argued at TT only
+     - The plan's slew argument used release 1.1's 35 ps at TT.
+     - minor
+     - The constraints set no clock-path slew limit, so sign-off's clock-pin slew at TT (60 ps) is the
+       judged limit; the ECO's repair reads slew at SS, TT and FF.
+     - sign-off's clocks item on the ECO database
+   * - R32
+     - Own checks missing from the plan's list
+     - The plan listed sign-off's checks alone for the ECO.
+     - minor
+     - The plan lists the own checks that ``make signoff`` runs on the ECO database.
+     - ``make signoff``
+   * - R33
+     - Upper counter bits unreachable in simulation
+     - At 1.5 events a cycle a carry into bit 31 takes over 7e8 cycles, so no bench run reaches it.
+     - minor
+     - The model's tests cover the wrap; the bench cannot preload a counter, since it may not reach inside
+       the design. A mutant on an upper bit that survives stays listed.
+     - model tests; the ECO's mutant run

@@ -28,7 +28,9 @@ The change
    * - ``masirah_ere``
      - the instance of ``ere_counters`` and its connections
 
-The counters are read without a copy in the register domain. ``axi_clk`` is ``clk`` divided by two and
+``counter_clear_pulse`` is set at the ``axi_clk`` edge at which ``axi_bvalid`` rises for the write, from the
+same term, and ``rdata`` is loaded at the edge at which ``axi_rvalid`` rises. The counters are read without a
+copy in the register domain. ``axi_clk`` is ``clk`` divided by two and
 synchronous, so the path from a counter flop through the read multiplexer into ``rdata`` is an ordinary
 timed path of one ``clk`` period (833 ps), and all 32 bits are taken at one edge. The clear pulse is high
 for one ``axi_clk`` cycle, which the counters see at two ``clk`` edges, and it is a timed path of one
@@ -46,7 +48,9 @@ beyond the patch: the patched netlist has 11.7% SLVT cells where 1.1's had 25.3%
 the two netlists has the same gates. The registers that changed are therefore found on generic gate
 netlists of both designs, written by Yosys from synthesis's own reading of the sources before mapping,
 where logic that the patch did not touch comes out gate for gate the same. A register changed where the
-structure of any of its inputs' cones differs, or where it is new.
+structure of any of its inputs' cones differs, or where it is new. A register is named by the one public name
+of its output that its mapped cell took, so a flop that synthesis merged with others keeps one identity
+(design review R28).
 
 The synthesised patch:
 
@@ -58,16 +62,17 @@ The synthesised patch:
    * - changed registers
      - 131: the 96 counter flops, ``rdata[31:0]``, ``rresp[1]``, ``bresp[1]`` and ``counter_clear_pulse``
    * - of which new flops
-     - 105: the 96 counter flops, ``counter_clear_pulse`` and ``rdata[29:22]``, which 1.1's synthesis had
-       merged or tied because 1.1's map had no ones there
+     - 105: the 96 counter flops, ``counter_clear_pulse`` and ``rdata[29:22]``. In 1.1 the ones of the ID
+       (bits 30, 26, 24 and 22) shared one flop, named ``rdata[30]``, and bits 29, 28, 27, 25 and 23 were
+       tied
    * - changed outputs
-     - 8: ``axi_rdata[30:23]``, whose port buffers take the new cones
+     - 8: ``axi_rdata[29:22]``, whose port buffers take the new flops' outputs
    * - cells copied from the patched netlist
      - 1,010: 905 gates of the changed registers' input cones and the 105 new flops
    * - cells of 1.1 swept as dead
-     - 445, the old read multiplexer and decode
+     - 444, the old read multiplexer and decode
    * - nets that the patch touches
-     - 1,886: new nets, nets that gain or lose a pin, and the clock, scan enable and scan input nets of the
+     - 1,880: new nets, nets that gain or lose a pin, and the clock, scan enable and scan input nets of the
        flops that the new ones join
 
 The figures are the patch script's own (``build/eco/flow/eco_1_patch.log``), and they follow from the
@@ -101,8 +106,10 @@ Scan
 ----
 
 A new flop enters the chain of the flop whose leaf it shares, just ahead of it, and takes that flop's
-scan enable. Each chain takes at most five new flops (the 105 shared over the 24 chains, plus one), so the
-chains go from 392 to 394 flops to 392 to 400, 2.0% apart against the 5% allowed. Every new flop is a SDFH of
+scan enable. The chains take every 24th flop along the stitch loop, so every chain passes every region of
+the block and has members near the patch. Each chain takes at most six new flops (ceil(105 / 24) + 1), and
+a flop whose nearest leaf lies on a full chain takes the nearest leaf on a chain with room. The chains go
+from 392 to 394 flops to 392 to 400, 2.0% apart against the 5% allowed. Every new flop is a SDFH of
 the size and flavour that synthesis chose, so every counter flop is a scan flop on a chain. No chain
 changes clock domain at a new flop, since the flop ahead of it is of the same clock.
 
@@ -111,12 +118,19 @@ Repair and routing
 
 The nets that the patch left alone keep release 1.1's extracted wires, and the patch's nets are estimated
 from placement. The repair then fixes slew and capacitance with the scan and BIST cases lifted, setup
-below zero and hold below 5 ps in ``func``, and hold on the scan paths with ``scan_en`` free. Every start
-cell is do-not-touch during the repair, so it buffers and sizes only the patch's cells, and the 5 ps hold
-margin lies under the margins to which release 1.1 was repaired, so its passing paths are left alone. The
-repair's cells are legalised with the start cells LOCKED, the wires of every net that the patch touched or
-whose pins the repair changed are removed, and the block is routed once. Fill, the final database, the
-GDS and the views follow with the base's own scripts.
+below zero and hold below 5 ps in ``func`` at SS, TT and FF, and hold on the scan paths with ``scan_en``
+free. Setup is repaired below zero only, so the release's passing paths (+7.9 ps at sign-off) are left as
+they are, and the 5 ps hold margin lies under the 10 ps to which release 1.1's ECO repaired hold. A cell of
+the release that the repair gives a master of another width gets its own master back, so no start cell
+moves; one that keeps its width is resized in place. The repair's cells are legalised with the start cells
+LOCKED, the wires of every net that the patch touched or whose pins the repair changed are removed, and the
+block is routed once.
+
+The routed result is then extracted and timed like sign-off. Where that shows a setup or hold miss in
+``func`` or ``shift``, or a slew or capacitance violation, a second round repairs on the extracted wires
+(hold below 2 ps) and routes the nets that it changed. The new loads on the request registers, which start
+the broadcast to the banks, are timed there too (design review R29). Fill, the final database, the GDS and
+the views follow with the base's own scripts.
 
 Frozen design and targets
 -------------------------
@@ -124,7 +138,7 @@ Frozen design and targets
 The ECO's sign-off configuration has the same locked limits as the base and a ``[frozen]`` table that
 starts from release 1.1's final database. It keeps ports, pins, pin order, outline, placement and clock
 tree. The exceptions are named in the table with their reasons: the fill, which comes out and goes back,
-the 445 swept cells of the old cones, and the 105 new flops as clock-tree sinks.
+the 444 swept cells of the old cones, and the 105 new flops as clock-tree sinks.
 
 The ECO's own targets are goals in the same configuration, each at twice the synthesised patch's own count,
 which leaves room for the repair's buffers and no room for a second implementation:
@@ -139,15 +153,19 @@ which leaves room for the repair's buffers and no room for a second implementati
      - 1,010
      - at most 2,020
    * - ``cells_removed``
-     - 445
-     - at most 890
+     - 444
+     - at most 888
    * - ``cells_moved``
      - 0 outside the exceptions
      - 0
    * - ``nets_rerouted``
-     - 1,886
-     - at most 3,772
+     - 1,880
+     - at most 3,760
 
 Everything else is judged at the base's limits: setup and hold in every mode and corner, slew and
 capacitance, routing, DRC, LVS, IR drop, throughput, latency, die area, and equivalence of the final
-netlist with the patched RTL's synthesis.
+netlist with the patched RTL's synthesis. The project's own checks run on the ECO's final database, netlist
+and views as on the base's: scan shift through the 24 chains with the new flops, the four-state simulation
+after reset, memory path margin, SLVT share, utilization, port-register skew, macro observation, BIST on
+the ECO netlist with the counters read over AXI4-Lite, and the views. Each also runs on a damaged copy of
+its input, where it must fail.

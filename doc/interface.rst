@@ -513,15 +513,15 @@ for the same bank, which is each read that is served by reconstruction (the rebu
 bank field of N or more never counts as a rebuild. Each counter wraps from 2^32 - 1 to 0.
 
 A request accepted at edge A is counted at edge A+1. A read of a counter returns all 32 bits as they stand in
-one ``clk`` cycle. With Y the ``axi_clk`` edge at which ``axi_rvalid`` rises for the read, which is also an
-edge of ``clk``, the value read counts every event accepted at an edge up to and including Y-2, and none
-accepted at Y-1 or later. So a read taken while traffic runs returns a count that is exact for that edge and
-never mixes two counts.
+one ``clk`` cycle. With Y the ``axi_clk`` edge at which ``axi_rvalid`` rises for the read (the first
+``axi_clk`` edge after the AR handshake), which is also an edge of ``clk``, the value read counts every
+event accepted at an edge up to and including Y-2, and none accepted at Y-1 or later. So a read taken while
+traffic runs returns a count that is exact for that edge and never mixes two counts.
 
 A write of ``COUNTER_CTRL.CLEAR`` clears all three counters together. With X the ``axi_clk`` edge at which
-``axi_bvalid`` rises for that write, the counters are written with zero at ``clk`` edges X+1 and X+2. Events
-accepted at edges up to and including X+1 are not in the count after the clear, and events accepted at X+2
-and later are. So where a clear and a count meet at one edge, the clear wins and the event is lost. A clear
+``axi_bvalid`` rises for that write (the first ``axi_clk`` edge after the later of the AW and W
+handshakes), the counters are written with zero at ``clk`` edges X+1 and X+2. Events accepted at edges up
+to and including X+1 are not in the count after the clear, and events accepted at X+2 and later are. So where a clear and a count meet at one edge, the clear wins and the event is lost. A clear
 written during a BIST run or with the ports idle behaves the same.
 
 .. list-table::
@@ -531,8 +531,10 @@ written during a BIST run or with the ports idle behaves the same.
      - counters
    * - core reset alone (``rst_n``)
      - cleared at every edge at which the core is in reset (E0+4 to R0+3). Requests accepted up to E0+1 are
-       counted and then cleared. Requests accepted at R0+4 and later are counted. No AXI transfer is
-       accepted from E0+4 to R0+3, and the first read accepted after that returns the events since R0+4
+       counted and then cleared. Requests accepted at R0+4 and later are counted. A ``CLEAR`` write is
+       accepted at E0+3 at the latest, so its X is R0+1 at the latest and its clear falls inside the reset.
+       No AXI transfer is accepted from E0+4 to R0+3, and the first read accepted after that returns the
+       events since R0+4
    * - register reset alone (``axi_rst_n``)
      - not changed, and counting goes on. A clear whose B response had not yet been raised is lost. A read
        accepted at G0+2 or later returns the running count

@@ -13,7 +13,7 @@ ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	'DONT_USE_CELLS=$(FLOW_DONT_USE)'
 ECO_ORFS_RESULTS := $(ECO_FLOW)/orfs/results/asap7/masirah_ere/base
 
-.PHONY: eco-src eco-synth eco eco-function
+.PHONY: eco-src eco-synth eco eco-function eco-frozen-table
 
 # PATCHED COPY
 # The copy holds the design's and the bench's sources and the model with its tests; its design.json
@@ -113,3 +113,14 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb $(ECO_FLOW)/klayout.lyt
 	mv $(ECO_FLOW)/final.part.gds $@
 
 eco: $(ECO_FLOW)/final.gds
+
+# FUNCTION CHECKS OF THE PATCHED COPY
+eco-function: $(ECO_SRC)/design.json
+	python3 -m pytest -q $(ECO_SRC)/tests
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-eco-function
+
+# FROZEN TABLE
+# The sign-off configuration's [frozen] exceptions name every cell that the patch swept and every new
+# flop, written from the patch report and committed.
+eco-frozen-table: $(ECO_FLOW)/patch.json eco/frozen_table.py
+	python3 eco/frozen_table.py $< signoff/masirah_ere_eco.frozen.toml

@@ -74,18 +74,12 @@ place_new_cells patch
 proc design_is_routed {} {
     return 0
 }
-global_route -congestion_report_file $report_dir/congestion_eco_patch.rpt
-estimate_parasitics -placement
-foreach corner $corner_names {
-    read_spef -corner $corner $::env(ECO_SPEF)
+
+proc read_parasitics {spef} {
+    foreach corner $::corner_names {
+        read_spef -corner $corner $spef
+    }
 }
-set ::clock_tree_built 1
-read_sdc $::env(STAGE_SDC)
-set_propagated_clock [all_clocks]
-foreach corner $corner_names {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
-summary patch
 
 # A net's signature: its pins with their cells' places and masters.
 proc net_signature {net} {
@@ -100,97 +94,169 @@ proc net_signature {net} {
     }
     return [lsort $pins]
 }
-set signatures {}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set signatures [$net getName] [net_signature $net]
+
+proc snapshot {} {
+    set ::signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            dict set ::signatures [$net getName] [net_signature $net]
+        }
     }
 }
 
 # REPAIR
-# The release's cells are do-not-touch during the repair, so it sizes and buffers only around the
-# patch and never moves a cell of the release. Setup is repaired below zero and hold below 5 ps, under
-# the release's own margins, so that paths of the release which passed are left as they are.
-global_route -start_incremental
-set release_cells {}
-foreach inst [$block getInsts] {
-    if {[dict exists $release_masters [$inst getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend release_cells $inst
-    }
-}
-unset_case_analysis [get_ports {scan_en bist_mode}]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {scan_en bist_mode}]
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+# Setup is repaired below zero, so that the release's passing paths are left as they are, and hold
+# below the round's margin, in func and then on the scan paths with scan_en free. A cell of the
+# release that the repair gives a master of another width is given its own master back, so that no
+# cell of the release moves; the round after the routing times the result on extracted wires.
+proc repair {label hold_margin} {
+    unset_case_analysis [get_ports {scan_en bist_mode}]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_en bist_mode}]
+    repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -skip_gate_cloning
+    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+    unset_case_analysis [get_ports scan_en]
+    summary "shift$label"
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -skip_buffer_removal
+    set_case_analysis 0 [get_ports scan_en]
 
-# Shift hold: func holds scan_en at 0, so the new flops' scan paths are repaired with it free.
-unset_case_analysis [get_ports scan_en]
-summary shift
-repair_timing -hold -hold_margin 5 -allow_setup_violations
-set_case_analysis 0 [get_ports scan_en]
-foreach inst $release_cells {
-    $inst setDoNotTouch 0
+    set resized 0
+    set restored 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::release_masters $name]} {
+            continue
+        }
+        set master [dict get $::release_masters $name]
+        if {[[$inst getMaster] getName] eq $master} {
+            continue
+        }
+        if {[[$inst getMaster] getWidth] == [[[ord::get_db] findMaster $master] getWidth]} {
+            incr resized
+            continue
+        }
+        replace_cell $name $master
+        incr restored
+    }
+    puts "eco $label: $resized cells of the release resized in place, $restored given their own master back"
+    summary "repair$label"
 }
-summary repair
-place_new_cells repair
 
-# ROUTING
-# The wires of every net that the patch touched, or whose pins the repair changed or moved, are removed
-# and routed again; the rest keep the release's wires.
-set rerouted 0
-set touched {}
-foreach name [dict get $patch touched_nets] {
-    dict set touched $name 1
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $touched $name] && [dict exists $signatures $name] \
-            && [dict get $signatures $name] eq [net_signature $net]} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr rerouted
-}
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_route.rpt
-global_connect
-
-# The router can stop on a pin without an access point (DRT-1231) on a net that the patch did not
-# touch; that net's wires are removed and the routing runs again.
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    set routing ""
-    set failed [catch {tee -variable routing [list detailed_route -output_drc $report_dir/eco_route_drc.rpt \
-        -droute_end_iter 64 -verbose 1]} message]
-    set counts [regexp -all -inline {Number of violations = (\d+)} $routing]
-    puts "eco: routing $attempt, violations by iteration: [join [lmap {match count} $counts {set count}] {, }]"
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $routing]
-    if {$message ne "DRT-1231" || $pins eq ""} {
-        error $message
-    }
-    foreach {match pin} $pins {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+# The wires of every net that the round touched, or whose pins changed or moved, are removed and the
+# nets routed again; the rest keep their wires. The router can stop on a pin without an access point
+# (DRT-1231) on a net that the round did not touch; that net's wires are removed and it routes again.
+proc route_changed {label touched} {
+    set block [ord::get_db_block]
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $touched $name] && [dict exists $::signatures $name] \
+                && [dict get $::signatures $name] eq [net_signature $net]} {
+            continue
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
-        puts "eco: routing again without the wires of [$net getName], for $pin"
+        incr rerouted
     }
+    puts "eco $label: $rerouted nets to route again"
+    global_route -end_incremental -congestion_report_file $::report_dir/congestion_eco_$label.rpt
+    global_connect
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        set routing ""
+        set failed [catch {tee -variable routing [list detailed_route -output_drc $::report_dir/eco_${label}_drc.rpt \
+            -droute_end_iter 64 -verbose 1]} message]
+        set counts [regexp -all -inline {Number of violations = (\d+)} $routing]
+        puts "eco $label: routing $attempt, violations by iteration: [join [lmap {match count} $counts {set count}] {, }]"
+        if {!$failed} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $routing]
+        if {$message ne "DRT-1231" || $pins eq ""} {
+            error $message
+        }
+        foreach {match pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "eco $label: routing again without the wires of [$net getName], for $pin"
+        }
+    }
+    error "eco $label: detailed routing still fails after 4 attempts"
 }
-if {$failed} {
-    error "eco: detailed routing still fails after $attempt attempts"
+
+# Extraction runs in a session of its own on a written database (see extract_spef.tcl).
+proc extract {name} {
+    set database [file rootname $::env(STAGE_OUTPUT)]_$name.odb
+    set spef [file rootname $::env(STAGE_OUTPUT)]_$name.spef
+    write_db $database
+    exec env EXTRACT_INPUT=$database EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit \
+        -threads $::env(THREADS) $::env(FLOW_SCRIPTS)/extract_spef.tcl > [file rootname $spef].log 2>@1
+    file delete $database
+    return $spef
+}
+
+# FIRST ROUND
+global_route -congestion_report_file $report_dir/congestion_eco_patch.rpt
+estimate_parasitics -placement
+read_parasitics $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(STAGE_SDC)
+set_propagated_clock [all_clocks]
+read_parasitics $::env(ECO_SPEF)
+summary patch
+snapshot
+global_route -start_incremental
+repair 1 5
+place_new_cells repair1
+set touched {}
+foreach name [dict get $patch touched_nets] {
+    dict set touched $name 1
+}
+route_changed round1 $touched
+
+# SECOND ROUND, ONLY WHERE NEEDED
+# The first round's result is extracted and timed like sign-off's. A second round runs where that shows
+# a setup or hold miss in func or shift, or a slew or capacitance violation with the cases lifted.
+read_parasitics [extract round1]
+summary round1
+set needs {}
+if {[sta::worst_slack_cmd max] < 0} {
+    lappend needs "setup"
+}
+if {[sta::worst_slack_cmd min] < 0} {
+    lappend needs "hold"
+}
+unset_case_analysis [get_ports {scan_en bist_mode}]
+summary free
+if {[sta::worst_slack_cmd min] < 0} {
+    lappend needs "shift hold"
+}
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    lappend needs "slew or capacitance"
+}
+set_case_analysis 0 [get_ports {scan_en bist_mode}]
+if {[llength $needs] == 0} {
+    puts "eco: the first round's extraction needs no second round"
+} else {
+    puts "eco: a second round for [join $needs {, }]"
+    set spef [file rootname $::env(STAGE_OUTPUT)]_round1.spef
+    global_route -congestion_report_file $report_dir/congestion_eco_round2.rpt
+    estimate_parasitics -placement
+    read_parasitics $spef
+    snapshot
+    global_route -start_incremental
+    repair 2 2
+    place_new_cells repair2
+    route_changed round2 {}
 }
 
 set violations [check_antennas -report_file $report_dir/eco_route_antennas.rpt]

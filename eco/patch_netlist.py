@@ -72,8 +72,15 @@ eco = read_netlist(args.eco_synth)
 # registers changed is decided on generic gate netlists of both designs, written before mapping, where
 # logic that the patch did not touch comes out the same. A net's signature there is its driving gate's
 # type and its inputs' signatures, down to registers, macros and ports, which are named.
-def generic_registers(path):
+def mapped_key(name):
+    return name.rsplit("$_", 1)[0] if "$_" in name else name
+
+
+# A register is named by the one public name of its output that its mapped cell took, so that a flop
+# which 1.1's synthesis merged with others keeps one identity.
+def generic_registers(path, mapped):
     module = json.load(open(path))["modules"][args.top]
+    mapped_keys = {mapped_key(name) for name, (master, pins) in mapped.instances.items() if is_boundary(master)}
     names = {}
     for name, entry in module["netnames"].items():
         if entry.get("hide_name"):
@@ -98,7 +105,10 @@ def generic_registers(path):
                 keys = names.get(cell["connections"]["Q"][0], [name])
             else:
                 keys = [name]
-            registers[name] = (kind, cell, keys)
+            identity = [key for key in keys if key in mapped_keys]
+            if len(identity) != 1:
+                sys.exit(f"eco patch: {path}: register {keys[0]} matches {len(identity)} mapped cells")
+            registers[name] = (kind, cell, identity)
         for pin in outputs:
             for index, bit in enumerate(cell["connections"][pin]):
                 drivers[bit] = ("cell", name, pin, index)
@@ -140,9 +150,8 @@ def generic_registers(path):
     return entries, outputs
 
 
-base_generic, base_outputs = generic_registers(args.base_generic)
-eco_generic, eco_outputs = generic_registers(args.eco_generic)
-# A register is known by every public name of its output, so the two designs are matched on any of them.
+base_generic, base_outputs = generic_registers(args.base_generic, base)
+eco_generic, eco_outputs = generic_registers(args.eco_generic, eco)
 base_by_key = {key: entry for keys, entry in base_generic for key in keys}
 eco_keys = {key for keys, entry in eco_generic for key in keys}
 changed_sets = []
@@ -159,10 +168,6 @@ for port, bits in eco_outputs.items():
     for index, bit in enumerate(bits):
         if base_outputs[port][index] != bit:
             changed_outputs.append(port if len(bits) == 1 else f"{port}[{index}]")
-
-
-def mapped_key(name):
-    return name.rsplit("$_", 1)[0] if "$_" in name else name
 
 
 changed = []                     # (instance, pin) of the new netlist whose cone is new or changed

@@ -19,6 +19,7 @@ CHECK_MODELS = $(CHECK_WORK)/cells.v
 MACRO_MODEL := tb/macro/fakeram_256x128.sv
 CHECK_TIMEOUT := timeout 1800
 CHECK_VIEWS ?= $(VIEWS_BUILD)
+CHECK_DESIGN ?= design.json
 
 .PHONY: own-checks check-own-faults check-scan-shift check-four-state check-memory-margin check-slvt \
 	check-utilization check-port-skew check-macro-observe check-bist-netlist check-views
@@ -65,7 +66,7 @@ check-macro-observe: $(CHECK_NETLIST) $(CHECK_MODELS)
 # The log of the bench's BIST runs is kept as the BIST simulation result, CHECK_BIST_RESULT.
 check-bist-netlist: $(CHECK_NETLIST) $(CHECK_MODELS)
 	$(call run_check,bist_netlist,python3 scripts/check_bist_netlist.py --netlist $(CHECK_NETLIST) --cells $(CHECK_MODELS) \
-		--macro-model $(MACRO_MODEL) --build $(CHECK_WORK)/bist_netlist --result $(CHECK_BIST_RESULT) \
+		--macro-model $(MACRO_MODEL) --design $(CHECK_DESIGN) --build $(CHECK_WORK)/bist_netlist --result $(CHECK_BIST_RESULT) \
 		--threads $(CHECK_THREADS))
 
 # RUN RECORDS

@@ -1,4 +1,5 @@
-include = ["signoff/masirah_ere.limits.toml", "signoff/masirah_ere.power.toml"]
+include = ["signoff/masirah_ere.limits.toml", "signoff/masirah_ere.power.toml", "signoff/masirah_ere_eco.frozen.toml",
+    "signoff/masirah_ere_eco.goals.toml"]
 name = "masirah_ere_eco"
 # The patched copy that eco/eco.mk lays out from the frozen sources and the patches in eco/counters/.
 design = "build/eco/src/design.json"
@@ -69,9 +70,3 @@ built = "build/eco/views/masirah_ere.lef"
 [[rebuilt]]
 committed = "eco/counters/views/masirah_ere_func_*.lib"
 built = "build/eco/views/masirah_ere_func_*.lib"
-
-# FROZEN DESIGN
-# The ECO starts from release 1.1's final database, which make rebuilds from the frozen sources.
-[frozen]
-start = "build/flow/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
