@@ -24,6 +24,8 @@ HEADER = re.compile(r"test (\S+), (\d+) data banks, (\d+) macros, clk period ([\
 ENDED = re.compile(r"BIST run (\d+) ended (\d+) cycles after its start \((bist_start pin|START write)\)$")
 STATUS = re.compile(r"READ ([0-9a-f]{3}) BIST_STATUS ([0-9a-fxz]{8}) (\S+)$")
 MAP = re.compile(r"READ ([0-9a-f]{3}) BIST_FAIL_MAP ([0-9a-fxz]{8}) (\S+)$")
+COUNTER = re.compile(r"READ ([0-9a-f]{3}) (COUNTER_CTRL|READ_COUNT0|READ_COUNT1|REBUILD_COUNT) ([0-9a-fxz]{8}) (\S+)$")
+COUNTER_ADDRESSES = {"COUNTER_CTRL": 0x020, "READ_COUNT0": 0x024, "READ_COUNT1": 0x028, "REBUILD_COUNT": 0x02C}
 ADDRESS = re.compile(r"READ ([0-9a-f]{3}) BIST_FAIL_ADDR (\d+) ([0-9a-fxz]{8}) (\S+) macro (\S+) (pass|fail) row (\d+)$")
 
 
@@ -93,10 +95,10 @@ def failing_row(value):
     return int(value, 16) & 0xff
 
 
-def judge_run(lines, plusargs, macros):
+def judge_run(lines, plusargs, macros, counters=False):
     """Figures of one run from its log, and the reasons it fails beyond the bench's own verdict."""
     result = {"plusargs": plusargs, "fault": injected_fault(plusargs), "period_ns": None, "lengths": [],
-              "status": None, "map": None, "macros": [], "problems": []}
+              "status": None, "map": None, "macros": [], "counters": {}, "problems": []}
     problems = result["problems"]
     for line in lines:
         if match := HEADER.match(line):
@@ -110,10 +112,21 @@ def judge_run(lines, plusargs, macros):
             result["status"] = (match.group(2), match.group(3))
         elif (match := MAP.match(line)) and result["map"] is None:
             result["map"] = (match.group(2), match.group(3))
+        elif (match := COUNTER.match(line)) and match.group(2) not in result["counters"]:
+            result["counters"][match.group(2)] = (int(match.group(1), 16), match.group(3), match.group(4))
         elif (match := ADDRESS.match(line)) and len(result["macros"]) < macros:
             result["macros"].append({"index": int(match.group(2)), "address": int(match.group(1), 16),
                                      "value": match.group(3), "response": match.group(4), "name": match.group(5)})
 
+    # The read ports accept nothing in bist_mode, so every counter reads zero after the reset.
+    if counters:
+        for name, address in COUNTER_ADDRESSES.items():
+            if name not in result["counters"]:
+                problems.append(f"the log holds no read of {name}")
+            elif result["counters"][name] != (address, "00000000", "OKAY"):
+                read_address, value, response = result["counters"][name]
+                problems.append(f"{name} at 0x{read_address:03x} read {value} {response}, expected 0x{address:03x} "
+                                f"00000000 OKAY")
     if result["period_ns"] is None or abs(result["period_ns"] - PERIOD_NS) > 1e-4:
         problems.append(f"clk period {result['period_ns']} ns, not {PERIOD_NS} ns")
     if not result["lengths"]:
@@ -209,6 +222,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--result", required=True)
     parser.add_argument("--threads", default="4")
+    parser.add_argument("--counters", action="store_true", help="the event counters must read as zero over AXI4-Lite")
     arguments = parser.parse_args()
     os.makedirs(arguments.build, exist_ok=True)
 
@@ -239,7 +253,7 @@ def main():
             crashed = str(error)
         with open(log) as text:
             lines = text.read().splitlines()
-        result = judge_run(lines, plusargs, macros)
+        result = judge_run(lines, plusargs, macros, arguments.counters)
         bench_passed = not crashed and lines and any(line == "BENCH PASS" for line in lines[-5:]) and not any(
             line.startswith("BENCH FAIL") or line.startswith("ERROR") for line in lines)
         if not bench_passed:
@@ -273,7 +287,8 @@ def main():
     faults = sum(1 for result in results if result["fault"] and result["passed"])
     lengths = sorted({length["cycles"] for result in results for length in result["lengths"]})
     finish(KEY, failed == 0, f"{len(results) - failed} of {len(results)} BIST runs pass on the netlist at {PERIOD_NS} ns, "
-           f"{macros} macros read over AXI4-Lite, {faults} injected faults read back at their first failing row, "
+           f"{macros} macros{' and the event counters' if arguments.counters else ''} read over AXI4-Lite, "
+           f"{faults} injected faults read back at their first failing row, "
            f"runs of {' and '.join(str(length) for length in lengths) or 'no'} cycles")
 
 

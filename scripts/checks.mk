@@ -20,6 +20,7 @@ MACRO_MODEL := tb/macro/fakeram_256x128.sv
 CHECK_TIMEOUT := timeout 1800
 CHECK_VIEWS ?= $(VIEWS_BUILD)
 CHECK_DESIGN ?= design.json
+CHECK_BIST_FLAGS ?=
 
 .PHONY: own-checks check-own-faults check-scan-shift check-four-state check-memory-margin check-slvt \
 	check-utilization check-port-skew check-macro-observe check-bist-netlist check-views
@@ -67,7 +68,7 @@ check-macro-observe: $(CHECK_NETLIST) $(CHECK_MODELS)
 check-bist-netlist: $(CHECK_NETLIST) $(CHECK_MODELS)
 	$(call run_check,bist_netlist,python3 scripts/check_bist_netlist.py --netlist $(CHECK_NETLIST) --cells $(CHECK_MODELS) \
 		--macro-model $(MACRO_MODEL) --design $(CHECK_DESIGN) --build $(CHECK_WORK)/bist_netlist --result $(CHECK_BIST_RESULT) \
-		--threads $(CHECK_THREADS))
+		--threads $(CHECK_THREADS) $(CHECK_BIST_FLAGS))
 
 # RUN RECORDS
 # The records of the BIST simulation and the scan shift are written from this build's logs, so run
@@ -148,6 +149,7 @@ define expect_failure
 endef
 
 check-own-faults: $(FAULTS)/scan_shift.v $(FAULTS)/four_state.v $(FAULTS)/macro_observe.v $(FAULTS)/observe_fanout.v $(FAULTS)/bist_netlist.v \
+		$(if $(CHECK_BIST_FLAGS),$(FAULTS)/counter_read.v) \
 		$(FAULTS)/memory_margin.odb $(FAULTS)/slvt.odb $(FAULTS)/port_skew.odb $(FAULTS)/floorplan.tcl \
 		$(FAULTS)/lef_views/damaged.txt $(FAULTS)/liberty_views/damaged.txt
 	@rm -f $(FAULTS)/summary.txt
@@ -156,6 +158,8 @@ check-own-faults: $(FAULTS)/scan_shift.v $(FAULTS)/four_state.v $(FAULTS)/macro_
 	$(call expect_failure,check-macro-observe,macro_observe,CHECK_NETLIST=$(FAULTS)/macro_observe.v)
 	$(call expect_failure,check-macro-observe,observe_fanout,CHECK_NETLIST=$(FAULTS)/observe_fanout.v)
 	$(call expect_failure,check-bist-netlist,bist_netlist,CHECK_NETLIST=$(FAULTS)/bist_netlist.v)
+	$(if $(CHECK_BIST_FLAGS),$(call expect_failure,check-bist-netlist,counter_read,CHECK_NETLIST=$(FAULTS)/counter_read.v))
+	$(if $(CHECK_BIST_FLAGS),@grep "READ_COUNT0 at 0x024 read 00000001" $(FAULTS)/counter_read/bist_netlist.log || { echo "check-bist-netlist failed for another cause"; exit 1; })
 	$(call expect_failure,check-memory-margin,memory_margin,CHECK_ODB=$(FAULTS)/memory_margin.odb)
 	$(call expect_failure,check-slvt,slvt,CHECK_ODB=$(FAULTS)/slvt.odb)
 	$(call expect_failure,check-port-skew,port_skew,CHECK_ODB=$(FAULTS)/port_skew.odb)
