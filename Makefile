@@ -11,6 +11,7 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/views.mk
 
 .PHONY: ci check-function test-model signoff clean
 
@@ -45,8 +46,8 @@ signoff: gds views
 	signoff run $(ECO_CONFIG) --out build/signoff-eco $(SIGNOFF_FLAGS) > build/signoff-eco.log 2>&1 & eco_signoff_pid=$$!; \
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-eco \
 		> build/own-checks-eco.log 2>&1 & eco_checks_pid=$$!; \
-	$(MAKE) --no-print-directory check-own-faults $(ECO_CHECKS) CHECK_BUILD=build/checks-eco-faults \
-		> build/own-faults-eco.log 2>&1 & eco_faults_pid=$$!; \
+	{ $(MAKE) --no-print-directory check-own-faults $(ECO_CHECKS) CHECK_BUILD=build/checks-eco-faults \
+		&& $(MAKE) --no-print-directory check-eco-sdc-fault; } > build/own-faults-eco.log 2>&1 & eco_faults_pid=$$!; \
 	for pid in $$signoff_pid $$checks_pid $$faults_pid $$eco_signoff_pid $$eco_checks_pid $$eco_faults_pid; do \
 		wait $$pid || status=1; \
 	done; \

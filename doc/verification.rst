@@ -122,3 +122,95 @@ against 30 ps, scan shift (24 chains of 392 to 394 flops), four-state, memory ma
 utilization 47.34% at the start, macro observation (3,036 of 3,036), BIST on the netlist (4 of 4 runs) and
 the views (0 disagreements). Each fault run rejected its damaged input (twelve rejections, two each in the
 macro-observation and views checks).
+
+Event counters (release 1.2)
+----------------------------
+
+Release 1.2 adds ``COUNTER_CTRL``, ``READ_COUNT0``, ``READ_COUNT1`` and ``REBUILD_COUNT`` by a functional ECO.
+The base testbench and model stay as they are, and their changes are patches (``eco/counters/tb.patch`` and
+``eco/counters/model.patch``) that are applied to a copy after the RTL patch.
+
+The testbench keeps the three counters in its cycle model. At every ``clk`` edge it adds the requests
+accepted at the edge before, and a rebuild where both ports were accepted for one bank below N. It writes
+zero at every edge at which the core is in reset and at the two edges after ``axi_bvalid`` rises for a
+``CLEAR`` write (X). A counter read is compared with the model's value after edge Y-1, where Y is the edge at
+which ``axi_rvalid`` rises. X and Y are taken from the design's responses, and each is also checked to be
+the first ``axi_clk`` edge after its handshakes. Every counter read in every run is compared exactly,
+including those taken while traffic runs, and every run ends with a read of all three counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - counter checks
+   * - ``test=workload``
+     - reads every 8 frames through the all-conflict phase (every request pair on one bank) and the mixed
+       phase, and a ``CLEAR`` every 32 frames, moved by one ``axi_clk`` cycle each time. The run fails unless
+       each counter has lost an event accepted at X+1 of some clear and kept one accepted at X+2.
+   * - ``test=visibility``
+     - reads after the reads of a row being written, both ports on one bank, bank fields of N or more (never
+       a rebuild), and during the traffic with a stripe in every frame
+   * - ``test=core_reset``
+     - a counter read presented during a core reset in mid-traffic (4 resets) and with a stripe and both
+       requests held through it (8 resets). The read must be accepted at the first ``axi_clk`` edge from
+       R0+4 on, and it returns the requests counted since R0+4. In four of these resets a ``CLEAR`` is
+       written 0 to 3 cycles after ``rst_n`` falls, and the run fails unless some clear falls inside the
+       reset (design review R24).
+   * - ``test=axi_reset``
+     - a ``CLEAR`` in each of 8 register resets in mid-traffic, lost where the reset comes before its B, and
+       the running count read after each. A counter read presented during a register reset must be accepted
+       at G0+2 (4 resets).
+   * - ``test=both_resets``
+     - a counter read presented during both resets, released together and 3 cycles apart either way, and
+       ``CLEAR`` writes and counter reads with a core or register reset in each ``clk`` cycle of the
+       transfer. The unmapped-address writes of this run moved from 0x020 to 0x030.
+   * - ``test=bist``
+     - counters read in BIST mode with requests waiting, and during a run with a ``CLEAR`` in it. The final
+       read follows the read of every row, so it checks counts of about 2,560 a port.
+   * - ``test=axi``
+     - the address sweep answers ``OKAY`` at 0x020 to 0x02c, ``COUNTER_CTRL`` reads 0, writes to the
+       counters are ``OKAY`` and change nothing, writes without bit 0 or its strobe do not clear, and 0x01c
+       and 0x030 answer ``SLVERR`` to reads and writes. A ``CLEAR`` is then swept over streams of conflicting
+       pairs in every slot and both ``axi_clk`` phases, with the same X+1 and X+2 condition as the workload.
+
+The model gains ``EventCounters``, stepped by the core model at every edge. Its tests check exact counts
+against the accepted requests of a random run, 300 rebuilds from 300 conflicting pairs, bank fields of N
+or more at N = 6 and 10, the Y-2 rule, a clear against a pair accepted at X-1 to X+3, the wrap from 2^32 - 1
+to 0, the core reset (requests at E0+1 counted and then cleared, zero from E0+4 to R0+3, counting from
+R0+4), a clear lost to a register reset, BIST mode and the register map.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run on the patched copy
+     - result
+   * - bench, 12 runs
+     - ``signoff --only design,bench``
+     - all pass, 0.45 s of RTL simulation in all, ``bench_cycles`` 1,720 (1,684 before)
+   * - coverage
+     - ``signoff --only design,bench,coverage,mutants``
+     - lines 100% (432 of 432), branches 100% (158 of 158)
+   * - mutants
+     - the same run
+     - 30 of 30 caught, two more proved equivalent; 17 of 20 control mutants caught, the three survivors
+       being the base design's three above
+   * - mutants, a second draw
+     - ``signoff --only mutants --seed 2``
+     - 30 of 30 caught; 19 of 20 control mutants caught, the survivor being bit 1 of the BIST sequencer's
+       ``count_q`` inverted, in logic that the ECO does not touch
+   * - model tests
+     - ``python3 -m pytest`` on the copy's tests
+     - 48 passed
+
+Few mutants fall in the new logic, since the draw spreads over every module: two in ``ere_counters`` in the
+first draw and one in the second, and all three are caught. The ``ere_regs`` mutants of both draws are
+caught as well.
+
+These are not checked:
+
+* The wrap at 2^32 in RTL simulation. At 1.5 events a cycle a carry into bit 31 takes over 7e8 cycles
+  (design review R33), and the testbench may not preload a counter. The largest count read is about 2,560,
+  so bits 12 to 31 are never set in simulation. The model's tests cover the wrap.
+* The loss of the counters in scan shift, since no run shifts the chains.
+* The patched netlists, because ``gatesim`` needs the ECO's netlists and was not part of these runs.

@@ -17,10 +17,12 @@ eco-views: $(ECO_VIEWS)/masirah_ere.gds $(ECO_VIEWS)/masirah_ere.lef $(ECO_LIBER
 	@ls -l $(ECO_VIEWS)
 	@grep -h "^PASS" $(ECO_SDC_CHECKS)
 
-# The release's committed views become the ECO database's.
+# Release 1.2's committed views are the ECO database's; views/ keeps release 1.1's, which the base's
+# sign-off holds equal to its rebuilt ones.
+ECO_VIEWS_COMMITTED := eco/counters/views
 eco-views-commit: $(ECO_VIEWS)/masirah_ere.lef $(ECO_LIBERTY)
-	@mkdir -p $(VIEWS_COMMITTED)
-	cp $^ $(VIEWS_COMMITTED)/
+	@mkdir -p $(ECO_VIEWS_COMMITTED)
+	cp $^ $(ECO_VIEWS_COMMITTED)/
 
 # LAYOUT
 $(ECO_VIEWS)/masirah_ere.gds: $(ECO_FLOW)/final.gds

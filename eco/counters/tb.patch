@@ -1,20 +1,21 @@
 diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
 --- a/tb/masirah_ere_tb.sv	2026-12-26 09:07:08.380485155 +0000
-+++ b/tb/masirah_ere_tb.sv	2026-12-26 09:15:43.717247836 +0000
-@@ -304,8 +304,31 @@
++++ b/tb/masirah_ere_tb.sv	2026-12-26 10:12:53.446508928 +0000
+@@ -304,8 +304,33 @@
    logic [31:0] last_rdata = '0;
    logic [1:0]  last_rresp = '0;
    bit          axi_start_now = 1'b0;
 +  int          axi_edge_seen = 0;          // some rising edge of axi_clk, for the parity of the others
 +  int          ar_edge = 0;                // edge of the last AR handshake
++  int          write_edge = 0;             // edge of the later of the last AW and W handshakes
 +  int          core_release_edge = 0;      // R0 of the last core reset
 +  int          axi_release_edge = 0;       // G0 of the last register reset
    localparam int AXI_RESPONSE_TICKS = 8;
  
 +  // EVENT COUNTER MODEL
-+  // count holds the counters after the latest modelled edge and count_before after the edge ahead of it.
-+  // A read returns count_before as it stands when axi_rvalid rises, and a CLEAR zeroes the two edges after
-+  // axi_bvalid rises, so both follow the edges that the design shows rather than a predicted response time.
++  // A read is judged against count_before as it stands when axi_rvalid rises (Y), and a CLEAR zeroes the two
++  // edges after axi_bvalid rises (X). Both are keyed to the response edges that the design shows, and those
++  // edges are checked on their own against the handshakes, so that a late response is reported as such.
 +  logic [31:0] count [COUNTERS] = '{default: '0};
 +  logic [31:0] count_before [COUNTERS] = '{default: '0};
 +  bit          count_pending [COUNTERS] = '{default: 1'b0};   // accepted at the latest edge
@@ -26,14 +27,15 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
 +  logic [31:0] r_counter_expected = '0;
 +  int          clears_done = 0;
 +  int          clears_lost = 0;            // CLEAR writes dropped by a register reset before their B
-+  int          clear_met [COUNTERS] = '{default: 0};    // events accepted at X+1, lost to the clear
-+  int          clear_missed [COUNTERS] = '{default: 0}; // events accepted at X+2, kept
++  int          clears_in_reset = 0;        // CLEAR edges that fell while the core was in reset
++  int          lost_to_clear [COUNTERS] = '{default: 0};      // accepted at X+1 of a clear
++  int          kept_after_clear [COUNTERS] = '{default: 0};   // accepted at X+2 of a clear
 +  int          counter_reads = 0;
 +
    // AXI MASTER
    typedef struct packed {
      logic [11:0] addr;
-@@ -349,6 +372,7 @@
+@@ -349,6 +374,7 @@
      bit axi_edge_next;
      axi_edge_next = (axi_clk == 1'b0);
      check_core_outputs();
@@ -41,7 +43,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
      drive_core_inputs();
      if (axi_edge_next) axi_cycle();
      step_core();
-@@ -785,6 +809,14 @@
+@@ -785,6 +811,14 @@
  
        slot = (slot + 1) % 4;
      end
@@ -56,16 +58,17 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
      axi_start_now = 1'b0;
      bist_start_previous = bist_start;
      rst_history = {rst_history[2:0], sample};
-@@ -792,6 +824,44 @@
+@@ -792,6 +826,47 @@
      expected_rd_ready = core_known && rst_history[3:1] == 3'b111 && !bist_mode_latched && slot != 1;
    endtask
  
 +  // EVENT COUNTERS
 +  task automatic count_edge(input bit in_reset, input bit events [COUNTERS]);
++    if (in_reset && clear_edges_left > 0) clears_in_reset++;
 +    for (int counter = 0; counter < COUNTERS; counter++) begin
 +      count_before[counter] = count[counter];
-+      if (!in_reset && clear_edges_left == 1 && count_pending[counter]) clear_met[counter]++;
-+      if (!in_reset && clear_edges_left == 1 && events[counter]) clear_missed[counter]++;
++      if (!in_reset && clear_edges_left == 1 && count_pending[counter]) lost_to_clear[counter]++;
++      if (!in_reset && clear_edges_left == 1 && events[counter]) kept_after_clear[counter]++;
 +      count[counter] = in_reset || clear_edges_left > 0 ? 32'd0 : count[counter] + 32'(count_pending[counter]);
 +      count_pending[counter] = events[counter] && !in_reset;
 +    end
@@ -83,11 +86,13 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
 +          && w_taken_strb[0] && w_taken_data[0]) begin
 +        clear_edges_left = 2;
 +        clears_done++;
++        if (cycle != write_edge + 2) report_error($sformatf("COUNTER_CTRL B rose %0d clk edges after the write, expected 2", cycle - write_edge));
 +      end
 +      if (rvalid && !rvalid_before && ar_taken && r_counter >= 0) begin
 +        r_counter_taken = 1'b1;
 +        r_counter_expected = count_before[r_counter];
 +        counter_reads++;
++        if (cycle != ar_edge + 2) report_error($sformatf("%s R rose %0d clk edges after its AR, expected 2", counter_name(r_counter), cycle - ar_edge));
 +      end
 +    end
 +    bvalid_before = bvalid;
@@ -101,7 +106,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
    // AXI MODEL AND MASTER
    // axi_cycle runs before each rising edge of axi_clk (edge F). A ready must be low while its channel has a
    // transfer outstanding or a reset forbids one, and high otherwise. Either value is legal at the three edges
-@@ -808,6 +878,8 @@
+@@ -808,6 +883,8 @@
        REG_ID: value = ID_VALUE;
        REG_PARAMS: value = params_value();
        REG_CTRL: value = '0;
@@ -110,7 +115,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
        REG_STATUS: begin
          value = {29'd0, result_fail, result_done, result_busy};
          checked = cycle + 1 >= status_event_at + STATUS_DELAY;
-@@ -891,6 +963,10 @@
+@@ -891,6 +968,10 @@
            if (r_checked && r_stamp == status_event_at && rdata !== r_expected) begin
              report_error($sformatf("axi_rdata is %h, expected %h", rdata, r_expected));
            end
@@ -121,7 +126,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
          end
          if (r_shown && (rdata !== r_shown_data || rresp !== r_shown_resp)) report_error("axi_rdata changed while axi_rvalid waited");
          r_shown = 1'b1;
-@@ -951,7 +1027,13 @@
+@@ -951,7 +1032,13 @@
  
      if (gate) begin
        // the register domain is cleared at F, and the master starts its transfers again
@@ -135,7 +140,15 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
        aw_taken = 1'b0;
        w_taken = 1'b0;
        ar_taken = 1'b0;
-@@ -1006,11 +1088,16 @@
+@@ -984,6 +1071,7 @@
+         w_sent = 1'b1;
+       end
+       if ((aw_handshake || w_handshake) && aw_taken && w_taken) begin
++        write_edge = cycle + 1;
+         b_expected = register_at(aw_taken_addr) == REG_NONE ? RESP_SLVERR : RESP_OKAY;
+         b_due = axi_tick + AXI_RESPONSE_TICKS;
+         if (register_at(aw_taken_addr) == REG_CTRL && w_taken_strb[0] && w_taken_data[0]) axi_start_now = 1'b1;
+@@ -1006,11 +1094,16 @@
          ar_taken = 1'b1;
          ar_sent = 1'b1;
          register_expect(axi_araddr, r_expected, r_expected_resp, r_checked);
@@ -152,7 +165,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
          r_shown = 1'b0;
          last_rdata = rdata;
          last_rresp = rresp;
-@@ -1021,6 +1108,8 @@
+@@ -1021,6 +1114,8 @@
          reads_done++;
        end
      end
@@ -161,7 +174,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
      axi_rst_n = axi_rst_request;
      axi_rst_history = {axi_rst_history[0], axi_rst_request};
    endtask
-@@ -1204,6 +1293,57 @@
+@@ -1204,6 +1299,62 @@
      expect_value("ID", value, ID_VALUE);
    endtask
  
@@ -181,14 +194,19 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
 +  endtask
 +
 +  // Applies the core reset, the register reset or both with traffic running, presents a counter read while
-+  // they are low, and checks that it is taken at the first edge that the resets allow.
++  // they are low, and checks that it is taken at the first edge that the resets allow. A clear_at of 0 or
++  // more also writes CLEAR that many cycles after the resets fall.
 +  task automatic counter_read_after_reset(input bit core, input bit registers, input int counter, input int low_cycles,
-+                                          input int skew = 0);
++                                          input int skew = 0, input int clear_at = -1);
 +    int first;
 +    axi_wait();
 +    if (core) rst_request = 1'b0;
 +    if (registers) axi_rst_request = 1'b0;
-+    cycles(low_cycles);
++    if (clear_at >= 0) begin
++      cycles(clear_at);
++      clear_counters();
++    end
++    cycles(clear_at >= 0 ? low_cycles - clear_at : low_cycles);
 +    axi_read_start(counter_address(counter));
 +    if (skew > 0) begin
 +      if (core) rst_request = 1'b1;
@@ -211,15 +229,15 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
 +
 +  task automatic expect_clear_boundaries(input string where);
 +    for (int counter = 0; counter < COUNTERS; counter++) begin
-+      if (clear_met[counter] == 0) report_error($sformatf("%s: no %s event accepted at X+1 of a clear", where, counter_name(counter)));
-+      if (clear_missed[counter] == 0) report_error($sformatf("%s: no %s event accepted at X+2 of a clear", where, counter_name(counter)));
++      if (lost_to_clear[counter] == 0) report_error($sformatf("%s: no %s event accepted at X+1 of a clear", where, counter_name(counter)));
++      if (kept_after_clear[counter] == 0) report_error($sformatf("%s: no %s event accepted at X+2 of a clear", where, counter_name(counter)));
 +    end
 +  endtask
 +
    // TEST: WORKLOAD
    task automatic load_cells(input bit conflict, input int count);
      int row0;
-@@ -1238,12 +1378,18 @@
+@@ -1238,12 +1389,18 @@
      end
    endtask
  
@@ -239,7 +257,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
      figure = real'(accepted_reads[0] + accepted_reads[1] - total_before) / real'(4 * frames);
      if (accepted_stripes - stripes_before != frames) begin
        report_error($sformatf("%0d stripes accepted in %0d frames", accepted_stripes - stripes_before, frames));
-@@ -1266,6 +1412,8 @@
+@@ -1266,6 +1423,8 @@
      measure(frames, mixed_figure);
      while (stripe_queue.size() > (stripe_presenting ? 1 : 0)) void'(stripe_queue.pop_back());
      drain();
@@ -248,7 +266,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
      $display("cell reads per cycle: %0.3f all-conflict, %0.3f mixed", conflict_figure, mixed_figure);
      if (conflict_figure < 1.5 || mixed_figure < 1.5) report_error("sustained load below 1.5 cell reads per cycle");
      reads_per_cycle = conflict_figure < mixed_figure ? conflict_figure : mixed_figure;
-@@ -1379,6 +1527,8 @@
+@@ -1379,6 +1538,8 @@
        drain();
      end
  
@@ -257,7 +275,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
      // both ports on one bank: different rows, then one address
      for (int bank = 0; bank < NUM_DATA_BANKS; bank++) begin
        read_cell(0, 40 + bank % 8, bank, 32, 1'b1, 1'b0);
-@@ -1398,6 +1548,7 @@
+@@ -1398,6 +1559,7 @@
        end
      end
      drain();
@@ -265,7 +283,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
  
      // a bank field of N or more, where N is not a power of two
      if (NUM_DATA_BANKS < (1 << BANK_BITS)) begin
-@@ -1412,6 +1563,7 @@
+@@ -1412,6 +1574,7 @@
          read_cell(1, 47, 0, 32, 1'b0, 1'b1);
        end
        drain();
@@ -273,7 +291,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
      end else begin
        $display("NOTE: N = %0d fills the bank field, so no out-of-range bank exists", NUM_DATA_BANKS);
      end
-@@ -1422,7 +1574,10 @@
+@@ -1422,7 +1585,10 @@
        read_cell(0, 40 + random_below(4), random_below(NUM_DATA_BANKS), 32, index % 2 == 0, index % 2 == 1);
        read_cell(1, 40 + random_below(4), random_below(NUM_DATA_BANKS), 32, index % 2 == 0, index % 2 == 1);
      end
@@ -284,13 +302,14 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
    endtask
  
    // TEST: RESETS
-@@ -1465,7 +1620,17 @@
+@@ -1465,18 +1631,30 @@
      end
      drain();
  
 -    // a stripe and both requests held through a reset are taken at R0+4
 +    // counters read in the first cycle after a core reset in mid-traffic
-+    for (int phase = 0; phase < 4; phase++) begin
+     for (int phase = 0; phase < 4; phase++) begin
+-      wait_slot(phase);
 +      traffic(30, 60, 16);
 +      cycles(24 + 3 * phase);
 +      counter_read_after_reset(1'b1, 1'b0, phase % COUNTERS, RESET_MIN_CYCLES + phase);
@@ -300,19 +319,24 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
 +    end
 +
 +    // a stripe and both requests held through a reset are taken at R0+4, with a counter read waiting too
-     for (int phase = 0; phase < 4; phase++) begin
-       wait_slot(phase);
++    // A CLEAR written as the reset falls must clear inside the reset, so the pair taken at R0+4 is counted.
++    for (int phase = 0; phase < 8; phase++) begin
++      wait_slot(phase % 4);
        stripe(61, random_stripe());
-@@ -1473,7 +1638,7 @@
+       read_cell(0, 61, 2, 32, 1'b1, 1'b0);
        read_cell(1, 61, 2, 32, 1'b1, 1'b0);
        read_cell(0, 61, 3, 3, 1'b0, 1'b1);
        read_cell(1, 61, 4, 3, 1'b0, 1'b1);
 -      core_reset(RESET_MIN_CYCLES + phase);
-+      counter_read_after_reset(1'b1, 1'b0, (phase + 2) % COUNTERS, RESET_MIN_CYCLES + phase);
++      counter_read_after_reset(1'b1, 1'b0, (phase + 2) % COUNTERS, RESET_MIN_CYCLES + phase % 4, 0, phase < 4 ? -1 : phase - 4);
        drain();
        refresh_rows(60, 16);
      end
-@@ -1486,11 +1651,13 @@
++    if (clears_in_reset == 0) report_error("no CLEAR fell inside a core reset");
+     axi_read(ADDR_ID, value);
+     expect_value("ID after the resets", value, ID_VALUE);
+   endtask
+@@ -1486,11 +1664,13 @@
      write_rows(80, 8);
  
      // register reset alone, with core traffic running and AXI transfers attempted in every cycle
@@ -328,7 +352,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
        end
        cycles(10 + phase);
        axi_rst_request = 1'b0;
-@@ -1500,6 +1667,19 @@
+@@ -1500,6 +1680,19 @@
        drain();
        axi_read(ADDR_ID, value);
        expect_value("ID after the register reset", value, ID_VALUE);
@@ -348,7 +372,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
      end
  
      // a BIST run carries on through a register reset, and its result is read after it
-@@ -1563,26 +1743,46 @@
+@@ -1563,26 +1756,46 @@
        refresh_rows(100, 8);
      end
  
@@ -399,7 +423,25 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
      end
  
      // rst_n held low, axi_rst_n released and bist_mode high: a BIST start written now must wait for the core
-@@ -1679,6 +1879,7 @@
+@@ -1654,6 +1867,17 @@
+                  response_name(read_result_resp), macro_name(macro), value[31] ? "fail" : "pass", value[7:0]);
+       end
+     end
++
++    // counters, compared with the model as each read arrives
++    if (show) begin
++      axi_read(ADDR_COUNTER_CTRL, value);
++      expect_value({"COUNTER_CTRL ", when}, value, 32'h0);
++      $display("READ %03h COUNTER_CTRL %08h %s", ADDR_COUNTER_CTRL, value, response_name(read_result_resp));
++      for (int counter = 0; counter < COUNTERS; counter++) begin
++        axi_read(counter_address(counter), value);
++        $display("READ %03h %s %08h %s", counter_address(counter), counter_name(counter), value, response_name(read_result_resp));
++      end
++    end
+   endtask
+ 
+   task automatic test_bist();
+@@ -1679,6 +1903,7 @@
      read_cell(0, 1, 1, 32, 1'b1, 1'b0);
      read_cell(1, 1, 1, 32, 1'b1, 1'b0);
      cycles(20);
@@ -407,7 +449,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
  
      // a START without its byte strobe, then a real one
      axi_write(ADDR_BIST_CTRL, 32'hffff_ffff, 4'b1110);
-@@ -1692,8 +1893,11 @@
+@@ -1692,8 +1917,11 @@
      axi_read(ADDR_BIST_CTRL, value);
      expect_value("BIST_CTRL", value, 32'h0);
  
@@ -420,7 +462,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
      bist_start_request = 1'b1;
      cycles(3);
      bist_start_request = 1'b0;
-@@ -1820,6 +2024,13 @@
+@@ -1820,6 +2048,13 @@
      if (read_result_resp !== RESP_SLVERR) report_error("a read of 0xffc was not SLVERR");
      axi_read(12'(ADDR_BIST_FAIL_ADDR + 4 * MACROS), value);
      if (read_result_resp !== RESP_SLVERR) report_error("a read past the last BIST_FAIL_ADDR was not SLVERR");
@@ -434,7 +476,7 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
  
      // writes: read-only registers are OKAY and unchanged, unmapped addresses SLVERR
      axi_write(ADDR_ID, 32'h0);
-@@ -1856,9 +2067,47 @@
+@@ -1856,9 +2091,47 @@
      // core traffic alongside
      write_rows(0, 4);
      traffic(90, 0, 4);
@@ -483,13 +525,20 @@ diff -ruN a/tb/masirah_ere_tb.sv b/tb/masirah_ere_tb.sv
    endtask
  
    // TEST: ILLEGAL PACKET SHAPES
-@@ -1936,6 +2185,9 @@
+@@ -1931,11 +2204,16 @@
+     endcase
+     drain();
+     axi_wait();
++    check_counters();
+     if (print_throughput) $display("FIGURE cell_reads_per_cycle %0.3f", reads_per_cycle);
+     if (print_latency) $display("FIGURE first_beat_latency_cycles %0d", latency_max);
      $display("FIGURE cycles %0d", cycle);
      $display("%0d reads, %0d stripes, %0d and %0d beats (%0d with unknown bytes), %0d core reset edges, %0d AXI accepts",
               accepted_reads[0] + accepted_reads[1], accepted_stripes, beats[0], beats[1], unknown_beats, reset_edges, axi_accepts);
-+    $display("%0d counter reads checked, %0d clears (%0d lost to a register reset), events lost at X+1 %0d %0d %0d, kept at X+2 %0d %0d %0d",
-+             counter_reads, clears_done, clears_lost, clear_met[0], clear_met[1], clear_met[2], clear_missed[0], clear_missed[1],
-+             clear_missed[2]);
++    $display("%0d counter reads checked, %0d clears (%0d lost to a register reset, %0d clear edges in a core reset)", counter_reads,
++             clears_done, clears_lost, clears_in_reset);
++    $display("events at X+1 lost %0d %0d %0d, at X+2 kept %0d %0d %0d", lost_to_clear[0], lost_to_clear[1], lost_to_clear[2],
++             kept_after_clear[0], kept_after_clear[1], kept_after_clear[2]);
      if (errors == 0) $display("BENCH PASS");
      else $display("BENCH FAIL: %0d errors", errors);
      $finish;
