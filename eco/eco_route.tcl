@@ -25,6 +25,9 @@ proc summary {label} {
 }
 
 # Only the cells that the patch or the repair added move; every cell of the release keeps its place.
+# The new cells are padded by two sites a side, since the patch's cells gather round the register file in
+# the channel beside bank 2, and packed there the router's first passes on a trial database ended with
+# 24,913 violations and its third with 11,950, most of them shorts on M2 to M5.
 proc place_new_cells {label} {
     set block [ord::get_db_block]
     set locked {}
@@ -35,7 +38,9 @@ proc place_new_cells {label} {
         }
     }
     puts "eco $label: [expr {[llength [$block getInsts]] - [llength $locked]}] cells free to move"
+    set_placement_padding -global -left 2 -right 2
     detailed_placement
+    set_placement_padding -global -left 0 -right 0
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -168,7 +173,7 @@ proc route_changed {label touched} {
     global_connect
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         set routing ""
-        set failed [catch {tee -variable routing [list detailed_route -output_drc $::report_dir/eco_${label}_drc.rpt \
+        set failed [catch {tee -variable routing [list detailed_route -output_drc $::report_dir/eco_${label}_drc.rpt -drc_report_iter_step 1 \
             -droute_end_iter 64 -verbose 1]} message]
         set counts [regexp -all -inline {Number of violations = (\d+)} $routing]
         puts "eco $label: routing $attempt, violations by iteration: [join [lmap {match count} $counts {set count}] {, }]"
@@ -221,6 +226,7 @@ set touched {}
 foreach name [dict get $patch touched_nets] {
     dict set touched $name 1
 }
+
 route_changed round1 $touched
 
 # SECOND ROUND, ONLY WHERE NEEDED

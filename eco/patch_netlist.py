@@ -231,6 +231,13 @@ print(f"eco patch: {len(new_registers)} new registers, {len(changed)} changed re
       f"{len(cone)} cone cells, {len(leaves)} cone inputs")
 
 # DATABASE EDIT
+# The release's nets are recorded first, so that a net counts as touched only where its pins changed.
+def pin_set(net):
+    return frozenset([(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in net.getITerms()]
+                     + [(bterm.getName(),) for bterm in net.getBTerms()])
+
+
+release_pins = {net.getName(): pin_set(net) for net in block.getNets() if not net.isSpecial()}
 touched_nets = set()
 added = []
 net_map = {}
@@ -490,10 +497,22 @@ for inst in block.getInsts():
     if port is not None:
         candidates[port].append(inst)
 
-per_chain = math.ceil(len(new_registers) / max(chains, 1)) + 1
-chain_added = collections.Counter()
+
+def span(net):
+    """Half perimeter of the box of a net's pins, in database units."""
+    xs, ys = [], []
+    for iterm in net.getITerms():
+        x, y = centre(iterm.getInst())
+        xs.append(x)
+        ys.append(y)
+    return (max(xs) - min(xs) + max(ys) - min(ys)) if xs else 0
+
+
+# CLOCK LEAVES
+# Each new flop takes the leaf of the nearest flop of its clock with room.
 leaf_added = collections.Counter()
 hookups = []
+flop_domain = {}
 for name in sorted(new_registers, key=lambda n: position[database_name(n)]):
     inst = block.findInst(database_name(name))
     port = eco_clock_port(name)
@@ -502,38 +521,161 @@ for name in sorted(new_registers, key=lambda n: position[database_name(n)]):
     x, y = position[database_name(name)]
     best = None
     for other in candidates[port]:
-        chain = chain_of[other.getName()]
         leaf = other.findITerm("CLK").getNet().getName()
-        if chain_added[chain] >= per_chain or leaf_added[leaf] >= args.leaf_limit:
+        if leaf_added[leaf] >= args.leaf_limit:
             continue
         ox, oy = centre(other)
         distance = abs(ox - x) + abs(oy - y)
         if best is None or distance < best[0]:
             best = (distance, other)
     if best is None:
-        sys.exit(f"eco patch: no chain and leaf with room for {name}")
-    distance, other = best
-    chain = chain_of[other.getName()]
-    clock_net = other.findITerm("CLK").getNet()
-    scan_in = other.findITerm("SI")
-    scan_in_net = scan_in.getNet()
-    enable_net = other.findITerm("SE").getNet()
-    scan_in.disconnect()
-    scan_in.connect(inst.findITerm("QN").getNet())
-    inst.findITerm("SI").connect(scan_in_net)
-    inst.findITerm("SE").connect(enable_net)
+        sys.exit(f"eco patch: no leaf with room for {name}")
+    clock_net = best[1].findITerm("CLK").getNet()
     inst.findITerm("CLK").connect(clock_net)
-    for net in (clock_net, scan_in_net, enable_net):
-        touched_nets.add(net.getName())
-    chain_added[chain] += 1
+    touched_nets.add(clock_net.getName())
     leaf_added[clock_net.getName()] += 1
-    chain_of[inst.getName()] = chain
-    hookups.append({"flop": name, "clock": port, "leaf": clock_net.getName(), "before": other.getName(),
-                    "chain": chain, "distance_um": round(distance / dbu, 1)})
+    flop_domain[name] = port
+    hookups.append({"flop": name, "clock": port, "leaf": clock_net.getName(), "leaf_distance_um": round(best[0] / dbu, 1)})
+
+# SCAN ENABLE
+# The new flops share one new enable net, driven by a buffer of their own beside them, whose input taps
+# the scan_en tree at one net. Joining each flop to its neighbour's enable net instead reroutes that
+# whole net, and the scan_en leaves are long nets of a hundred pins.
+new_flops = [block.findInst(database_name(name)) for name in new_registers]
+flop_x = sum(centre(inst)[0] for inst in new_flops) / len(new_flops)
+flop_y = sum(centre(inst)[1] for inst in new_flops) / len(new_flops)
+enable_buffer = create(f"{args.prefix}_scan_enable", "BUFx4_ASAP7_75t_R")
+placed.add(enable_buffer.getName())
+enable_buffer.setLocation(int(flop_x), int(flop_y))
+enable_buffer.setPlacementStatus("PLACED")
+enable_net = new_net()
+enable_buffer.findITerm("Y").connect(enable_net)
+for inst in new_flops:
+    inst.findITerm("SE").connect(enable_net)
+
+
+def buffer_tree(root):
+    """The nets that carry the root net's value through non-inverting buffers."""
+    nets = [root]
+    for net in nets:
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and re.match(r"^(BUF|HB)", inst.getMaster().getName()) \
+                    and inst.getName() not in placed:
+                output = inst.findITerm("Y")
+                if output is not None and output.getNet() is not None and output.getNet() not in nets:
+                    nets.append(output.getNet())
+    return nets
+
+
+def nearest_tap(root, x, y):
+    """The net of the root's buffer tree that is cheapest to join at (x, y): its pins' span, which is
+    routed again, and the distance to its nearest pin."""
+    best = None
+    for net in buffer_tree(root):
+        pins = [centre(iterm.getInst()) for iterm in net.getITerms()]
+        near = min(abs(px - x) + abs(py - y) for px, py in pins)
+        cost = span(net) + near
+        if best is None or cost < best[0]:
+            best = (cost, net)
+    return best[1]
+
+
+scan_enable = block.findBTerm("scan_en").getNet()
+enable_tap = nearest_tap(scan_enable, flop_x, flop_y)
+enable_buffer.findITerm("A").connect(enable_tap)
+touched_nets.add(enable_tap.getName())
+
+# SCAN CHAINS
+# The new flops are shared over the chains, at most a few each, and each chain takes its share as one
+# segment just ahead of a member of the same clock, so that only that member's scan input net changes.
+# The member is the one whose scan input net is cheapest to reroute near the segment. The chains take
+# every 24th flop along the stitch loop, so every chain has members near the patch.
+per_chain = math.ceil(len(new_registers) / max(chains, 1)) + 1
+chain_added = collections.Counter()
+segments = collections.defaultdict(list)
+for name in sorted(new_registers, key=lambda n: position[database_name(n)]):
+    x, y = position[database_name(name)]
+    best = None
+    for other in candidates[flop_domain[name]]:
+        chain = chain_of[other.getName()]
+        if chain_added[chain] >= per_chain:
+            continue
+        ox, oy = centre(other)
+        distance = abs(ox - x) + abs(oy - y)
+        if best is None or distance < best[0]:
+            best = (distance, chain)
+    if best is None:
+        sys.exit(f"eco patch: no chain with room for {name}")
+    chain_added[best[1]] += 1
+    segments[(best[1], flop_domain[name])].append(name)
+
+for (chain, domain), names in sorted(segments.items()):
+    members = [inst for inst in candidates[domain] if chain_of[inst.getName()] == chain]
+    centre_x = sum(position[database_name(name)][0] for name in names) / len(names)
+    centre_y = sum(position[database_name(name)][1] for name in names) / len(names)
+    best = None
+    for member in members:
+        scan_net = member.findITerm("SI").getNet()
+        mx, my = centre(member)
+        cost = span(scan_net) + abs(mx - centre_x) + abs(my - centre_y)
+        if best is None or cost < best[0]:
+            best = (cost, member)
+    if best is None:
+        sys.exit(f"eco patch: chain {chain} has no member of {domain} for its segment")
+    member = best[1]
+    scan_in = member.findITerm("SI")
+    previous = scan_in.getNet()
+    touched_nets.add(previous.getName())
+    scan_in.disconnect()
+    for name in sorted(names, key=lambda n: position[database_name(n)]):
+        inst = block.findInst(database_name(name))
+        inst.findITerm("SI").connect(previous)
+        previous = inst.findITerm("QN").getNet()
+        chain_of[inst.getName()] = chain
+    scan_in.connect(previous)
+    for hookup in hookups:
+        if hookup["flop"] in names:
+            hookup.update({"chain": chain, "before": member.getName()})
+
+# TAPS
+# A cone input that a register of the release drives joins the net of that register's buffer tree that
+# is cheapest to reroute near the new cell, instead of the register's own net, which on the request
+# registers is the root of a broadcast over the whole strip.
+retapped = 0
+for inst in added:
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or not iterm.isInputSignal() or iterm.getMTerm().getName() in ("CLK", "SE", "SI"):
+            continue
+        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+        if len(drivers) != 1 or drivers[0].getInst().getName() in placed:
+            continue
+        x, y = centre(inst)
+        root = net
+        driver = drivers[0].getInst()
+        while re.match(r"^(BUF|HB)", driver.getMaster().getName()) and driver.getName() not in placed:
+            source = driver.findITerm("A").getNet()
+            source_drivers = [other for other in source.getITerms() if other.isOutputSignal()]
+            if len(source_drivers) != 1:
+                break
+            root = source
+            driver = source_drivers[0].getInst()
+        tap = nearest_tap(root, x, y)
+        if tap.getName() != net.getName():
+            iterm.disconnect()
+            iterm.connect(tap)
+            touched_nets.add(tap.getName())
+            retapped += 1
+print(f"eco patch: {retapped} cone inputs moved to a nearer net of their register's buffer tree")
 
 lengths = [chain_length[c] + chain_added[c] for c in range(chains)]
 print(f"eco patch: chains after the patch {min(lengths)} to {max(lengths)} flops, "
       f"{100.0 * (max(lengths) - min(lengths)) / max(lengths):.1f}% apart")
+for name in list(touched_nets):
+    net = block.findNet(name)
+    if net is not None and name in release_pins and pin_set(net) == release_pins[name]:
+        touched_nets.discard(name)
 print(f"eco patch: {len(added)} cells added, {len(removed)} removed, {len(touched_nets)} nets touched")
 
 odb.write_db(db, args.output)
