@@ -83,8 +83,15 @@ Placing the patch
 
 Each copied cell starts at the mean place of the cells it connects to, new ones included, which settles
 in a few dozen passes, and the fill is removed. Every start cell is then LOCKED and only the patch's cells
-are legalised into the free rows beside those places. The read multiplexer lands beside ``rdata`` in the
-west region, and the counters between it and the request registers.
+are legalised into the free rows beside those places, with two sites of padding a side. The read
+multiplexer lands beside ``rdata``, which release 1.1 placed in and above the channel of bank 2, and the
+counters between it and the request registers. Packed without padding, the patch's cells filled that
+channel, and a trial route ended its third pass with 11,950 violations.
+
+A cone input that a register of the release drives joins the net of that register's buffer tree that is
+cheapest to reroute near the new cell (the span of its pins plus the distance to its nearest pin),
+instead of the register's own net. On the request registers the own net is the root of the broadcast
+along the strip, which would otherwise be routed again.
 
 Clock leaves
 ------------
@@ -105,13 +112,20 @@ gives the leaves' slew on the extracted wires.
 Scan
 ----
 
-A new flop enters the chain of the flop whose leaf it shares, just ahead of it, and takes that flop's
-scan enable. The chains take every 24th flop along the stitch loop, so every chain passes every region of
-the block and has members near the patch. Each chain takes at most six new flops (ceil(105 / 24) + 1), and
-a flop whose nearest leaf lies on a full chain takes the nearest leaf on a chain with room. The chains go
-from 392 to 394 flops to 392 to 400, 2.0% apart against the 5% allowed. Every new flop is a SDFH of
-the size and flavour that synthesis chose, so every counter flop is a scan flop on a chain. No chain
-changes clock domain at a new flop, since the flop ahead of it is of the same clock.
+The chains take every 24th flop along the stitch loop, so every chain passes every region of the block and
+has members near the patch. Each new flop is given to the chain of the nearest flop of its clock whose
+chain has room, at most six new flops a chain (ceil(105 / 24) + 1), and each chain takes its new flops as
+one segment just ahead of one of its members of the same clock. That member is the one whose scan input
+net is cheapest to reroute near the segment, so only one existing scan net changes in each chain. The
+chains go from 392 to 394 flops to 392 to 400, 2.0% apart against the 5% allowed.
+
+The new flops share one new scan-enable net, driven by a buffer of their own at their centre, whose input
+joins the ``scan_en`` tree at the net that is cheapest to reroute there. Joining each flop to its
+neighbour's enable net would reroute up to a hundred of those nets, each of about a hundred pins.
+
+Every new flop is a SDFH of the size and flavour that synthesis chose, so every counter flop is a scan flop
+on a chain. No chain changes clock domain at a segment, since the member after it is of the segment's
+clock.
 
 Repair and routing
 ------------------
