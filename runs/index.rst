@@ -242,6 +242,18 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - 8,960.8
      - Release 1.1 run
 
+   * - counter ECO, routing trials on release 1.1's database (patch packed, then padded with one
+       scan-enable buffer, chain segments and buffer-tree taps)
+     - 258a79a
+     - ECO detailed routing, not converged (11,950 after three iterations; 3,207 after four)
+     - -33.6 (counters, placement estimate)
+     - -123.8
+     - +6.4
+     -
+     - not routed
+     -
+     - Counter ECO, first runs
+
 ``runs/signoff.csv`` holds the main figures of run "Release 1.1 run"; ``signoff run --record`` wrote it
 (through ``make signoff SIGNOFF_FLAGS=--record``), and the sign-off's record check compares later runs
 with it.

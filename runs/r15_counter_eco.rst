@@ -1,0 +1,154 @@
+Counter ECO, first runs
+=======================
+
+The first runs of the counter ECO (release 1.2), on release 1.1's final database, at 8 and then 12 threads
+on 2026-12-26. The base's database is the one of run "Release 1.1 run", copied from that run's build (its
+sha256 below), since the base stages repeat exactly. No ECO run reached a routed database in the session,
+so the ECO has no sign-off yet, and release 1.2 is not made.
+
+Synthesised patch
+-----------------
+
+The patched RTL, synthesised with the base's settings, has 49,450 cells (1.1: 49,234). ABC mapped the whole
+design anew: 11.7% SLVT against 25.3% in 1.1's netlist, and no output cone has the same gates in both. The
+changed registers were therefore found on generic gate netlists written before mapping
+(``eco/patch_netlist.py``, from ``build/eco/flow/eco_1_patch.log``):
+
+.. code-block:: text
+
+   eco patch: 105 new registers, 131 changed register inputs, 8 changed outputs, 905 cone cells, 368 cone inputs
+   eco patch: 24 chains traced, 392 to 394 flops
+   eco patch: 20 cone inputs moved to a nearer net of their register's buffer tree
+   eco patch: chains after the patch 392 to 400 flops, 2.0% apart
+   eco patch: 1011 cells added, 444 removed, 1832 nets touched
+
+The 1,011 cells are the 905 cone gates, the 105 new flops and the new flops' scan-enable buffer. A first
+version of the script matched registers by any public name of their output. It counted
+``axi_rdata[30:23]`` as the changed outputs and would have left ``axi_rdata[22]`` on the flop that 1.1 had
+merged for the ID's ones (design review R28); it now names a register by its mapped cell's name.
+
+Sign-off's ``frozen`` check on the patched database before placement (a trial configuration pointing
+``files.odb`` at ``eco_1_patch.odb``, first script version) gave ``cells_added=1010 cells_removed=444
+cells_resized=0 cells_moved=0``, with ports, pins, pin order and outline unchanged, and the placement
+and clock-tree items failing only on the 444 swept cells and the 105 new sinks that the frozen table now
+names.
+
+Routing trials
+--------------
+
+Every trial placed the patch with the release's cells LOCKED, repaired, removed the wires of the touched
+nets and routed once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - nets routed again
+     - violations by iteration
+     - outcome
+   * - 1: patch packed beside the register file, each new flop on its neighbour's scan enable and chain
+       place, cone inputs on their registers' own nets (8 threads)
+     - 1,493
+     - 24,913, 12,814, 11,950, then 11,831 at 40% of the fourth
+     - stopped: no progress
+   * - 2: as 1, with 1,139 more nets whose M1, V1 or M2 wires crossed a new cell (12 threads)
+     - 2,453
+     - 25,884, 22,124 at 30% of the second
+     - stopped: the crossing wires were not the cause
+   * - 3: patch padded two sites a side, one scan-enable buffer for the new flops, one chain segment a
+       chain, cone inputs on the nearest net of their register's buffer tree (12 threads)
+     - 1,458
+     - 14,474, 4,852, 3,623, 3,207 and on
+     - still routing at the end of the session's work
+
+The base's own ECO on run "Release 1.1 run" routed 2,631 nets from 2,780 violations to 0 in five
+iterations. The trials' violations are shorts, end-of-line and cut spacing on M2 to M7 (trial 2's first
+iteration: 4,016 shorts on M3, 2,142 on M2, 1,811 on M4, 740 on M6). The patch's nets are long: the 96
+count bits run from the counters to the read multiplexer and the clock stubs of the new flops reach leaves
+up to 102 um away (median 34 um), through the channel beside bank 2 that the register file already fills.
+Trial 1 also rerouted whole nets of a hundred pins for the scan enable and the scan inputs, which trial 3
+no longer touches.
+
+Timing of the patch before routing
+----------------------------------
+
+On trial 3's first round, on the release's extracted wires and placement estimates for the patch's nets:
+
+.. code-block:: text
+
+   eco patch    setup WNS     7.9 ps, TNS       0.0 ps,    0 endpoints; hold WNS   -20.0 ps, TNS    -178.8 ps,   42 endpoints; 106 slew, 0 capacitance violations
+   eco repair1  setup WNS   -33.6 ps, TNS    -123.8 ps,    7 endpoints; hold WNS     6.4 ps, TNS       0.0 ps,    0 endpoints; 0 slew, 0 capacitance violations
+
+The slew repair (25 buffers, 9 cells resized) left 65 setup endpoints from -286.5 ps, all on the counters:
+the rebuild event is decided from the request registers, about 100 um east of the counters, and then runs
+through the 32-bit increment within one cycle. The setup repair took them to -33.6 ps on seven endpoints
+(``u_counters.rebuild_count[28]`` the worst) and could go no further with sizing and buffering. Before the
+repair the worst setup path was the release's own, at +7.9 ps. A register on each event beside the request registers
+would take the wire out of the increment's cycle, but it moves the count by one edge and so changes the
+interface specification, the testbench and the model; it was not done in the session.
+
+Base rebuild
+------------
+
+A clean worktree of commit c17c318, whose base flow equals release 1.1's, ran ``make final`` at 12 threads
+on an empty build beside this work, at low priority. Every database up to global route came out byte for
+byte equal to run "Release 1.1 run"'s; the run was stopped after global route, so that its detailed routing
+would not share the memory with the ECO's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - sha256 (first 16 digits), both runs
+   * - ``1_synth``
+     - 44c5cc1d4f582de4
+   * - ``2_1_scan``
+     - a4396d00553f1b75
+   * - ``2_2_floorplan``
+     - c796bf1b3d235e15
+   * - ``2_3_tapcell``
+     - 7da60df12b00616a
+   * - ``2_4_pins``
+     - a80cf11c895cfe81
+   * - ``2_5_pdn``
+     - 47db3829e2aced23
+   * - ``3_1_global_place``
+     - 6167d2049ca49982
+   * - ``3_2_scan_stitch``
+     - 1a52309e832c10e9
+   * - ``3_3_repair_design``
+     - b4818102017eab6c
+   * - ``3_4_place``
+     - e5dff0fbfd820dad
+   * - ``4_1_cts_tree``
+     - e60af6efa36fdde2
+   * - ``4_1_cts``
+     - 7459890d6bad17b9
+   * - ``4_2_observe``
+     - 0f83042f9598d60d
+   * - ``5_1_grt``
+     - 15657d0de80e4844
+   * - ``5_2_route``
+     - b1842c2576a67b77 (release run only)
+   * - ``5_3_eco``
+     - cc651ae53c68360c (release run only)
+   * - ``6_1_fill`` and ``final``
+     - 7bc1b4fee3d01a63 (release run only)
+
+Function checks of the patched copy
+-----------------------------------
+
+``signoff run signoff/masirah_ere_eco.toml --only design,bench,coverage,mutants`` on the patched copy (4
+threads) passed: design 14 of 14, bench 16 of 16 items (12 runs, ``bench_cycles`` 1,720), line and branch
+coverage 100% (432 and 158), mutants 30 of 30 and control mutants 17 of 20 (the three survivors are the
+base's, in ``ere_parity``, ``ere_align`` and packer 0's ``tail``). The model's 48 tests pass. A later bench
+run with the counter reads printed after each BIST run's results passed design and bench again.
+
+Not run
+-------
+
+- No ECO database was routed, so fill, the final database, the GDS, the ECO's views, its sign-off, the own
+  checks and fault runs on the ECO database, and the standalone SDC check on the ECO views did not run.
+  The SDC writer and its check ran on the base's final database (integration notes).
+- ``make signoff`` with the ECO and the release run from a clean checkout did not run.
+- Gate-level simulation of the counters and the scan shift through the new flops did not run.

@@ -14,7 +14,13 @@ The picture shows the final database of run "Release 1.1 run" (flow of commit f5
 macros, the 16 um channels between each macro pair, the cell bands south and north of the row, and the
 `clk` trunk with its column, tap and macro buffers in red. `make readme-image` draws it.
 
-**Status: release 1.1.** `make signoff SIGNOFF_FLAGS=--record` ran from an empty build at 12 threads in
+**Status: release 1.1 (commit cbf011f) is the signed-off block. Release 1.2, which adds three event
+counters to the register map as a functional ECO on release 1.1's routed database, is not made.** Its
+specification, RTL patch, testbench and model patches, ECO scripts and sign-off configuration are in;
+the patched copy passes design, bench, coverage and mutants, but no ECO run reached a routed database, so
+the ECO has no sign-off yet (section "Release 1.2, in progress"). The figures below are release 1.1's.
+
+Release 1.1: `make signoff SIGNOFF_FLAGS=--record` ran from an empty build at 12 threads in
 one session (run "Release 1.1 run", 4 hours 6 minutes, flow of commit f56ff87; section "Release 1.1"
 below). Its sign-off gave `SIGNOFF FAIL masirah_ere: 28 passed; failed: rebuilt`, the one failure being
 the committed views of the run before, which the release commit replaces with the run's own; every own
@@ -87,6 +93,7 @@ Open:
   `axi_clk` on estimates. Paths between the two are timed and met.
 - DRT-1231 in an ECO routing is still handled by removing that net's wires and routing again; it did not
   occur in the release run, and its cause is not known.
+- Release 1.2 (counter ECO): section "Release 1.2, in progress" lists what is open.
 - A run's sign-off fails `rebuilt` until the views that it wrote are committed, so a release is the run's
   commit plus its views, judged by `signoff run --release`.
 
@@ -103,6 +110,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference model's tests, `signoff run signoff/masirah_ere.toml --only lock,design,bench,coverage,mutants`,
+the same function checks of the counter ECO's patched copy (its model's tests and
+`signoff run signoff/masirah_ere_eco.toml --only lock,design,bench,coverage,mutants`),
 the flow through detailed placement with the constraint, floorplan and fault checks, and
 `signoff run --early` on the placed database.
 
@@ -122,6 +131,14 @@ netlist with and without supply pins, SPEF at each corner and the SDC of the thr
 timing models are also committed in `views/`; `make views views-commit` renews them, and sign-off holds the
 committed ones equal to the built ones. The integration notes (`doc/integration.rst`) describe each view.
 
+The counter ECO: `make eco` lays out the patched copy (`make eco-src`), synthesises it with the base's
+settings (`make eco-synth`), patches release 1.1's final database and places, repairs, routes, fills and
+streams the result in `build/eco/flow/`; `make eco-views` writes its views, with standalone SDC, into
+`build/eco/views/`, and `make eco-views-commit` commits its LEF and Liberty files into `eco/counters/views/`;
+`make eco-frozen-table` writes the sign-off configuration's frozen exceptions from the patch report. `make
+signoff` builds the base, then the ECO beside the base's sign-off, then signs off the ECO with
+`signoff/masirah_ere_eco.toml` and runs the own checks and fault runs on its database.
+
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make gds` (each stage restarts from the previous stage's database and reruns only when the content of its
 inputs changes), `make ir-report` (static IR drop on the placed database with a sign-off run's power, to
@@ -139,9 +156,34 @@ size the grid), `make bump-sites`, `make hold-classes`, `make hold-path`, `make 
 | `flow/` | synthesis settings, the project's own Tcl stages, the pin order and its generator |
 | `scripts/` | the project's own checks of what `signoff` does not measure |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `views/` | the committed hand-off LEF and timing models, written by `make views-commit` |
+| `views/` | the committed hand-off LEF and timing models of release 1.1, written by `make views-commit` |
+| `eco/` | the counter ECO: patches and committed views (`eco/counters/`), its scripts and make fragments |
 | `doc/` | plan, interface specification, integration notes, verification, design review |
 | `runs/` | table of runs and a record of each run that decided something |
+
+## Release 1.2, in progress
+
+Release 1.2 adds `COUNTER_CTRL`, `READ_COUNT0`, `READ_COUNT1` and `REBUILD_COUNT` (interface specification,
+section "Event counters") as a functional ECO on release 1.1's final database (ECO plan). The base's RTL,
+constraints, testbench, model and flow stay as they are; every change to them is a patch in `eco/counters/`,
+applied to a copy in `build/eco/src/`. The record is `runs/r15_counter_eco.rst`.
+
+- Done: the register map change specified and reviewed (design review R24 to R33); the RTL, testbench and
+  model patches, with the patched copy passing `signoff run signoff/masirah_ere_eco.toml --only
+  design,bench,coverage,mutants` (bench 12 of 12 runs, coverage 100%, mutants 30 of 30, control 17 of 20);
+  the patch script, which finds 131 changed registers on generic netlists and copies 1,011 cells into the
+  database, sweeping 444; the ECO's sign-off configuration with the locked limits, a frozen table and its
+  own goals; standalone SDC views and their check, run on the base's database; a clean rebuild of the base,
+  byte for byte equal to run "Release 1.1 run" up to global route.
+- Open: the ECO's routing. Three trials on release 1.1's database ended with 11,950 violations after three
+  iterations, were stopped, or were still routing (14,474, 4,852, 3,623, 3,207 violations in the first four
+  iterations) when the session's work ended, against the base ECO's 2,780 to 0 in five.
+- Open: setup on the counters. After the first repair the rebuild counter misses by 33.6 ps on seven
+  endpoints, since the rebuild event runs from the request registers about 100 um away into the 32-bit
+  increment in one cycle. A register on each event beside the request registers would fix it and move the
+  count by one edge, which the specification, testbench and model must then follow.
+- Not run: the ECO's fill, final database, GDS, views and sign-off, the own checks and fault runs on its
+  database, `make signoff` with the ECO, and the release run from a clean checkout.
 
 ## Release 1.1
 
