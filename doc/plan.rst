@@ -429,6 +429,45 @@ fourth pass's build) and of run "Late-register ECO stage", against the budget of
 
 Each stage appends its wall time to ``build/flow/stage_times.txt``.
 
+Release 1.2 adds the counter ECO to the same run (ECO plan). Its flow runs beside the base's sign-off, own
+checks and fault runs, and its own sign-off, checks and fault runs follow it, so the run is the base's flow,
+then the longer of the base's sign-off and the ECO's flow, then the ECO's sign-off. The ECO's stages, with
+the times of the session's trials:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - trials
+     - budget, 12 threads
+   * - synthesis of the patched copy
+     - 3.1 min at 4 threads
+     - 3 min
+   * - generic netlists and patch
+     - 1.6 min
+     - 2 min
+   * - placement, repair, first routing
+     - 19 min to the router, then 17 min for its first iteration and 6 to 10 for each later one; no trial
+       converged
+     - 60 min
+   * - second round, where the first's extraction needs it
+     - not reached
+     - 30 min
+   * - fill, final report, GDS, views with standalone SDC
+     - not reached
+     - 30 min
+   * - sign-off, own checks and fault runs of the ECO
+     - not reached
+     - 65 min, side by side
+   * - ECO in all, after the base's flow
+     - not reached
+     - 190 min, of which 65 beside the base's sign-off
+
+On these budgets the run takes 182 minutes for the base's flow, 125 for the ECO's beside the base's
+sign-off, and 65 for the ECO's sign-off, 372 minutes in all, over the 5 hours. A clean run of release 1.1
+on an idle machine took 82 minutes for the base's flow and views and 36 for its sign-off, and at those
+speeds the run fits in about 4 hours, but only once the ECO's routing converges within its hour.
+
 Test
 ----
 
