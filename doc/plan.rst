@@ -464,9 +464,10 @@ the times of the session's trials:
      - 190 min, of which 65 beside the base's sign-off
 
 On these budgets the run takes 182 minutes for the base's flow, 125 for the ECO's beside the base's
-sign-off, and 65 for the ECO's sign-off, 372 minutes in all, over the 5 hours. A clean run of release 1.1
-on an idle machine took 82 minutes for the base's flow and views and 36 for its sign-off, and at those
-speeds the run fits in about 4 hours, but only once the ECO's routing converges within its hour.
+sign-off, and 65 for the ECO's sign-off, 372 minutes in all, over the 5 hours. The base's stages take less
+than their budgets on a quiet machine (the session's clean rebuild reached the end of global route in 46
+minutes, at low priority beside the ECO's trials, against 49 budgeted), so the run can fit, but only once
+the ECO's routing converges within its hour.
 
 Test
 ----
