@@ -403,6 +403,21 @@ for step in range(60):
         if points:
             position[inst.getName()] = (sum(p[0] for p in points) / len(points),
                                         sum(p[1] for p in points) / len(points))
+# The bank channels between a bank's two macros are full of the banks' own logic, and the router could
+# not finish a trial with the patch placed in the channel of bank 2 (every one of its last 2,973
+# violations lay between x = 200 and 220 um, y = 80 and 120 um). A place inside the macro row moves to
+# the band south or north of it, whichever is nearer; the west region keeps its places.
+macro_boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]
+row_bottom = min(box.yMin() for box in macro_boxes)
+row_top = max(box.yMax() for box in macro_boxes)
+row_west = min(box.xMin() for box in macro_boxes)
+moved_out = 0
+for name, (x, y) in position.items():
+    if x > row_west and row_bottom < y < row_top:
+        position[name] = (x, row_bottom - 2 * dbu if y - row_bottom < row_top - y else row_top + dbu)
+        moved_out += 1
+print(f"eco patch: {moved_out} of {len(position)} new cells moved out of the macro row to the bands beside it")
+
 core = block.getCoreArea()
 for inst in added:
     x, y = position[inst.getName()]
