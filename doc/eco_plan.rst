@@ -84,7 +84,7 @@ Placing the patch
 Each copied cell starts at the mean place of the cells it connects to, new ones included, which settles
 in a few dozen passes, and the fill is removed. Every start cell is then LOCKED and only the patch's cells
 are legalised into the free rows beside those places, with two sites of padding a side. The read
-multiplexer lands beside ``rdata``, which release 1.1 placed in and above the channel of bank 2, and the
+multiplexer lands beside ``rdata``, which release 1.1 placed in and above the channels of banks 2 and 3, and the
 counters between it and the request registers. Packed without padding, the patch's cells filled that
 channel, and a trial route ended its third pass with 11,950 violations.
 

@@ -26,7 +26,7 @@ proc summary {label} {
 
 # Only the cells that the patch or the repair added move; every cell of the release keeps its place.
 # The new cells are padded by two sites a side, since the patch's cells gather round the register file in
-# the channel beside bank 2, and packed there the router's first passes on a trial database ended with
+# the channels of banks 2 and 3, and packed there the router's first passes on a trial database ended with
 # 24,913 violations and its third with 11,950, most of them shorts on M2 to M5.
 proc place_new_cells {label} {
     set block [ord::get_db_block]

@@ -404,7 +404,7 @@ for step in range(60):
             position[inst.getName()] = (sum(p[0] for p in points) / len(points),
                                         sum(p[1] for p in points) / len(points))
 # The bank channels between a bank's two macros are full of the banks' own logic, and the router could
-# not finish a trial with the patch placed in the channel of bank 2 (every one of its last 2,973
+# not finish a trial with the patch placed in the channel of bank 3 (every one of its last 2,973
 # violations lay between x = 200 and 220 um, y = 80 and 120 um). A place inside the macro row moves to
 # the band south or north of it, whichever is nearer; the west region keeps its places.
 macro_boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()]

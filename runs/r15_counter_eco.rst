@@ -58,15 +58,23 @@ nets and routed once.
    * - 3: patch padded two sites a side, one scan-enable buffer for the new flops, one chain segment a
        chain, cone inputs on the nearest net of their register's buffer tree (12 threads)
      - 1,458
-     - 14,474, 4,852, 3,623, 3,207 and on
-     - still routing at the end of the session's work
+     - 14,474, 4,852, 3,623, 3,207, 3,040, 2,973
+     - stopped: every violation of the last pass lay in bank 3's channel
+   * - 4: as 3, with the patch's cells started in the bands beside the macro row (991 of 1,010 moved out
+       of it)
+     - 
+     - see below
+     - 
 
 The base's own ECO on run "Release 1.1 run" routed 2,631 nets from 2,780 violations to 0 in five
-iterations. The trials' violations are shorts, end-of-line and cut spacing on M2 to M7 (trial 2's first
-iteration: 4,016 shorts on M3, 2,142 on M2, 1,811 on M4, 740 on M6). The patch's nets are long: the 96
-count bits run from the counters to the read multiplexer and the clock stubs of the new flops reach leaves
-up to 102 um away (median 34 um), through the channel beside bank 2 that the register file already fills.
-Trial 1 also rerouted whole nets of a hundred pins for the scan enable and the scan inputs, which trial 3
+iterations. Trial 3's report of its sixth pass (``-drc_report_iter_step 1``) put all 2,973 violations in
+10 um bins between x = 200 and 220 um and y = 80 and 120 um, the channel between bank 3's macros (x = 205
+to 221 um), where release 1.1 placed much of the register file's read path and where the patch's cells had
+gathered round it. The channel is 16 um wide, and its routing was already taken by the bank's own logic.
+The violations are shorts, end-of-line and cut spacing on M2 to M7 (trial 2's first iteration: 4,016
+shorts on M3, 2,142 on M2, 1,811 on M4, 740 on M6). The patch's nets are long besides: the 96 count bits
+run from the counters to the read multiplexer, and the clock stubs of the new flops reach leaves up to 102
+um away (median 34 um). Trial 1 also rerouted whole nets of a hundred pins for the scan enable and the scan inputs, which trial 3
 no longer touches.
 
 Timing of the patch before routing
