@@ -172,7 +172,8 @@ applied to a copy in `build/eco/src/`. The record is `runs/r15_counter_eco.rst`.
   model patches, with the patched copy passing `signoff run signoff/masirah_ere_eco.toml --only
   design,bench,coverage,mutants` (bench 12 of 12 runs, coverage 100%, mutants 30 of 30, control 17 of 20);
   the patch script, which finds 131 changed registers on generic netlists and copies 1,011 cells into the
-  database, sweeping 444; the ECO's sign-off configuration with the locked limits, a frozen table and its
+  database, sweeping 444, with sign-off's equivalence, structure and crossings checks passing on the
+  patched database before placement; the ECO's sign-off configuration with the locked limits, a frozen table and its
   own goals; standalone SDC views and their check, run on the base's database; a clean rebuild of the base,
   byte for byte equal to run "Release 1.1 run" up to global route.
 - Open: the ECO's routing. Three trials on release 1.1's database ended with 11,950 violations after three
