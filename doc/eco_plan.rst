@@ -17,10 +17,12 @@ The change
    * - unit
      - change
    * - ``ere_counters`` (new)
-     - three counters on ``clk``, reset by the core reset and by a clear, each incremented from the request
-       registers (``request_valid_q`` and the bank fields of ``request0_address_q`` and
-       ``request1_address_q``) at H+1. A rebuild is counted where both requests are valid and name one data
-       bank, the same decision that every bank makes
+     - three counters on ``clk``, reset by the core reset and by a clear, each incremented at H+1 from an
+       event register of its own, which is loaded at H, with the request registers, from the accepted
+       requests and the bank fields of ``rd0_addr`` and ``rd1_addr``. A rebuild is counted where both
+       requests are accepted and name one data bank, the same decision that every bank makes. Taken from the
+       request registers themselves, which lie across the strip, the rebuild decision and the 32-bit
+       increment missed the cycle by 33.6 to 63.4 ps after the ECO's first repair
    * - ``ere_regs``
      - ``COUNTER_CTRL`` (0x020), ``READ_COUNT0`` (0x024), ``READ_COUNT1`` (0x028), ``REBUILD_COUNT``
        (0x02c) in the decode, the counters in the read multiplexer, and ``counter_clear_pulse``, a register
@@ -60,19 +62,22 @@ The synthesised patch:
    * - item
      - count
    * - changed registers
-     - 131: the 96 counter flops, ``rdata[31:0]``, ``rresp[1]``, ``bresp[1]`` and ``counter_clear_pulse``
+     - 132: the 96 counter flops, ``rebuild_event_q``, ``rdata[31:0]``, ``rresp[1]``, ``bresp[1]`` and
+       ``counter_clear_pulse``
    * - of which new flops
-     - 105: the 96 counter flops, ``counter_clear_pulse`` and ``rdata[29:22]``. In 1.1 the ones of the ID
+     - 106: the 96 counter flops, ``rebuild_event_q``, ``counter_clear_pulse`` and ``rdata[29:22]``. The two
+       port events are equal to ``request_valid_q``, and synthesis merges them into it. In 1.1 the ones of the ID
        (bits 30, 26, 24 and 22) shared one flop, named ``rdata[30]``, and bits 29, 28, 27, 25 and 23 were
        tied
    * - changed outputs
      - 8: ``axi_rdata[29:22]``, whose port buffers take the new flops' outputs
    * - cells copied from the patched netlist
-     - 1,010: 905 gates of the changed registers' input cones and the 105 new flops
+     - 1,068: 961 gates of the changed registers' input cones, the 106 new flops and their scan-enable
+       buffer
    * - cells of 1.1 swept as dead
      - 444, the old read multiplexer and decode
    * - nets that the patch touches
-     - 1,880: new nets, nets that gain or lose a pin, and the clock, scan enable and scan input nets of the
+     - 1,905: new nets, nets that gain or lose a pin, and the clock, scan enable and scan input nets of the
        flops that the new ones join
 
 The figures are the patch script's own (``build/eco/flow/eco_1_patch.log``), and they follow from the
@@ -114,7 +119,7 @@ Scan
 
 The chains take every 24th flop along the stitch loop, so every chain passes every region of the block and
 has members near the patch. Each new flop is given to the chain of the nearest flop of its clock whose
-chain has room, at most six new flops a chain (ceil(105 / 24) + 1), and each chain takes its new flops as
+chain has room, at most six new flops a chain (ceil(106 / 24) + 1), and each chain takes its new flops as
 one segment just ahead of one of its members of the same clock. That member is the one whose scan input
 net is cheapest to reroute near the segment, so only one existing scan net changes in each chain. The
 chains go from 392 to 394 flops to 392 to 400, 2.0% apart against the 5% allowed.
@@ -152,7 +157,7 @@ Frozen design and targets
 The ECO's sign-off configuration has the same locked limits as the base and a ``[frozen]`` table that
 starts from release 1.1's final database. It keeps ports, pins, pin order, outline, placement and clock
 tree. The exceptions are named in the table with their reasons: the fill, which comes out and goes back,
-the 444 swept cells of the old cones, and the 105 new flops as clock-tree sinks.
+the 444 swept cells of the old cones, and the 106 new flops as clock-tree sinks.
 
 The ECO's own targets are goals in the same configuration, each at twice the synthesised patch's own count,
 which leaves room for the repair's buffers and no room for a second implementation:
@@ -164,8 +169,8 @@ which leaves room for the repair's buffers and no room for a second implementati
      - patch
      - bound
    * - ``cells_added``
-     - 1,010
-     - at most 2,020
+     - 1,068
+     - at most 2,136
    * - ``cells_removed``
      - 444
      - at most 888
@@ -173,8 +178,8 @@ which leaves room for the repair's buffers and no room for a second implementati
      - 0 outside the exceptions
      - 0
    * - ``nets_rerouted``
-     - 1,880
-     - at most 3,760
+     - 1,905
+     - at most 3,810
 
 Everything else is judged at the base's limits: setup and hold in every mode and corner, slew and
 capacitance, routing, DRC, LVS, IR drop, throughput, latency, die area, and equivalence of the final

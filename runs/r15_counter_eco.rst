@@ -9,7 +9,9 @@ so the ECO has no sign-off yet, and release 1.2 is not made.
 Synthesised patch
 -----------------
 
-The patched RTL, synthesised with the base's settings, has 49,450 cells (1.1: 49,234). ABC mapped the whole
+The trials ran the first RTL patch, whose counters took their events from the request registers (the RTL
+patch of commit a74a4f5; section "Timing of the patch before routing" gives the change after them). That
+patch, synthesised with the base's settings, has 49,450 cells (1.1: 49,234). ABC mapped the whole
 design anew: 11.7% SLVT against 25.3% in 1.1's netlist, and no output cone has the same gates in both. The
 changed registers were therefore found on generic gate netlists written before mapping
 (``eco/patch_netlist.py``, from ``build/eco/flow/eco_1_patch.log``):
@@ -79,9 +81,9 @@ nets and routed once.
      - stopped: every violation of the last pass lay in bank 3's channel
    * - 4: as 3, with the patch's cells started in the bands beside the macro row (991 of 1,010 moved out
        of it)
-     - 
-     - see below
-     - 
+     - 1,478
+     - 16,229 at 80% of the first
+     - stopped: no better than trial 3, and the counters' setup worse (below)
 
 The base's own ECO on run "Release 1.1 run" routed 2,631 nets from 2,780 violations to 0 in five
 iterations. Trial 3's report of its sixth pass (``-drc_report_iter_step 1``) put all 2,973 violations in
@@ -93,6 +95,11 @@ shorts on M3, 2,142 on M2, 1,811 on M4, 740 on M6). The patch's nets are long be
 run from the counters to the read multiplexer, and the clock stubs of the new flops reach leaves up to 102
 um away (median 34 um). Trial 1 also rerouted whole nets of a hundred pins for the scan enable and the scan inputs, which trial 3
 no longer touches.
+
+So the routing did not converge in any trial. Moving the patch out of the macro row did not help, so its
+cells and nets crowd the bands too; the next attempt should place the patch with the global placer (with
+the release's cells fixed and the bank channels blocked) rather than by connection means, and tie fewer
+new flops to far clock leaves.
 
 Timing of the patch before routing
 ----------------------------------
@@ -107,10 +114,31 @@ On trial 3's first round, on the release's extracted wires and placement estimat
 The slew repair (25 buffers, 9 cells resized) left 65 setup endpoints from -286.5 ps, all on the counters:
 the rebuild event is decided from the request registers, about 100 um east of the counters, and then runs
 through the 32-bit increment within one cycle. The setup repair took them to -33.6 ps on seven endpoints
-(``u_counters.rebuild_count[28]`` the worst) and could go no further with sizing and buffering. Before the
-repair the worst setup path was the release's own, at +7.9 ps. A register on each event beside the request registers
-would take the wire out of the increment's cycle, but it moves the count by one edge and so changes the
-interface specification, the testbench and the model; it was not done in the session.
+(``u_counters.rebuild_count[28]`` the worst) and could go no further with sizing and buffering. Trial 4,
+with the counters in the north band, started from -343.3 ps on 51 endpoints and ended at -63.4 ps on 12,
+``u_counters.rebuild_count[31]`` the worst. Before the
+repair the worst setup path was the release's own, at +7.9 ps. The RTL patch now registers each event in ``ere_counters`` at the
+edge that loads the request registers, from the accepted requests and the bank fields of the request
+ports, so the count still moves at H+1 and the specification, testbench and model stand. The two port
+events equal ``request_valid_q``, and synthesis merges them into it; the rebuild event is a new flop,
+``rebuild_event_q``, so the decision now ends on a flop and the increment starts from one. The patch
+script on the new synthesis:
+
+.. code-block:: text
+
+   eco patch: 106 new registers, 132 changed register inputs, 8 changed outputs, 961 cone cells, 373 cone inputs
+   eco patch: 1037 of 1067 new cells moved out of the macro row to the bands beside it
+   eco patch: 24 chains traced, 392 to 394 flops
+   eco patch: 29 cone inputs moved to a nearer net of their register's buffer tree
+   eco patch: chains after the patch 392 to 400 flops, 2.0% apart
+   eco patch: 1068 cells added, 444 removed, 1905 nets touched
+
+On this patch the patched copy passes ``signoff run signoff/masirah_ere_eco.toml --only
+design,bench,coverage,mutants`` again (bench 16 of 16 items, lines 442 of 442 and branches 160 of 160,
+mutants 30 of 30, control 17 of 20, the base's three survivors), and sign-off's logic group on its
+patched database before placement gives structure 7 of 7, crossings 8 of 8 and equivalence 6 of 6, with
+frozen failing only on ``FILLER_*`` as before (106 new sinks now). This patch has not been placed or
+routed.
 
 Base rebuild
 ------------
@@ -163,8 +191,8 @@ would not share the memory with the ECO's.
 Function checks of the patched copy
 -----------------------------------
 
-``signoff run signoff/masirah_ere_eco.toml --only design,bench,coverage,mutants`` on the patched copy (4
-threads) passed: design 14 of 14, bench 16 of 16 items (12 runs, ``bench_cycles`` 1,720), line and branch
+``signoff run signoff/masirah_ere_eco.toml --only design,bench,coverage,mutants`` on the patched copy of
+the first RTL patch (4 threads) passed: design 14 of 14, bench 16 of 16 items (12 runs, ``bench_cycles`` 1,720), line and branch
 coverage 100% (432 and 158), mutants 30 of 30 and control mutants 17 of 20 (the three survivors are the
 base's, in ``ere_parity``, ``ere_align`` and packer 0's ``tail``). The model's 48 tests pass. A later bench
 run with the counter reads printed after each BIST run's results passed design and bench again.

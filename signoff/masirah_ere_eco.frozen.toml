@@ -1,5 +1,5 @@
 # Written by eco/frozen_table.py from the counter ECO's patch report (444 swept cells,
-# 105 new flops); 'make eco-frozen-table' writes it again.
+# 106 new flops); 'make eco-frozen-table' writes it again.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -546,6 +546,7 @@ except = [
     "u_counters.rebuild_count[7]$_SDFF_PP0_",
     "u_counters.rebuild_count[8]$_SDFF_PP0_",
     "u_counters.rebuild_count[9]$_SDFF_PP0_",
+    "u_counters.rebuild_event_q$_SDFF_PP0_",
     "u_regs.counter_clear_pulse$_SDFF_PN0_",
     "u_regs.rdata[22]$_SDFFE_PN0P_",
     "u_regs.rdata[23]$_SDFFE_PN0P_",

@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-26 09:04:21.277855738 +0000
-+++ b/design.json	2026-12-26 09:04:29.728446230 +0000
+--- a/design.json	2026-12-26 13:16:57.214417930 +0000
++++ b/design.json	2026-12-26 13:16:57.222608569 +0000
 @@ -9,6 +9,7 @@
      "rtl/ere_align.sv",
      "rtl/ere_bist.sv",
@@ -11,8 +11,8 @@ diff -ruN a/design.json b/design.json
    ],
 diff -ruN a/rtl/ere_counters.sv b/rtl/ere_counters.sv
 --- a/rtl/ere_counters.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/ere_counters.sv	2026-12-26 09:04:29.454382200 +0000
-@@ -0,0 +1,40 @@
++++ b/rtl/ere_counters.sv	2026-12-26 13:16:57.450220196 +0000
+@@ -0,0 +1,55 @@
 +// Event counters of the read ports, read over AXI4-Lite.
 +module ere_counters #(
 +  parameter int NUM_DATA_BANKS = 10,
@@ -21,21 +21,36 @@ diff -ruN a/rtl/ere_counters.sv b/rtl/ere_counters.sv
 +  input  logic                 clk,
 +  input  logic                 reset,
 +  input  logic                 clear,
-+  input  logic                 request0_valid,
++  input  logic                 request0_accept,
 +  input  logic [BANK_BITS-1:0] request0_bank,
-+  input  logic                 request1_valid,
++  input  logic                 request1_accept,
 +  input  logic [BANK_BITS-1:0] request1_bank,
 +  output logic [31:0]          read_count0,
 +  output logic [31:0]          read_count1,
 +  output logic [31:0]          rebuild_count
 +);
 +
-+  // REBUILD
-+  // The same decision as every bank's: port 1's cell is rebuilt when both requests name one data bank.
-+  logic rebuild;
++  // EVENTS (H)
++  // The events are registered here, at the edge that loads the request registers, so that each count
++  // starts from a flop beside its increment. Taken from the request registers, which lie across the
++  // strip, the rebuild decision and the 32-bit increment did not fit in one cycle after placement.
++  // Port 1's cell is rebuilt when both requests name one data bank, the same decision as every bank's.
++  logic request0_event_q;
++  logic request1_event_q;
++  logic rebuild_event_q;
 +
-+  assign rebuild = request0_valid && request1_valid && request0_bank == request1_bank
-+                   && (32'(request0_bank) < NUM_DATA_BANKS);
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      request0_event_q <= 1'b0;
++      request1_event_q <= 1'b0;
++      rebuild_event_q <= 1'b0;
++    end else begin
++      request0_event_q <= request0_accept;
++      request1_event_q <= request1_accept;
++      rebuild_event_q <= request0_accept && request1_accept && request0_bank == request1_bank
++                         && (32'(request0_bank) < NUM_DATA_BANKS);
++    end
++  end
 +
 +  // COUNTERS
 +  // clear comes from a register on the synchronous axi_clk and is high for two clk cycles, so both
@@ -46,16 +61,16 @@ diff -ruN a/rtl/ere_counters.sv b/rtl/ere_counters.sv
 +      read_count1 <= '0;
 +      rebuild_count <= '0;
 +    end else begin
-+      read_count0 <= read_count0 + 32'(request0_valid);
-+      read_count1 <= read_count1 + 32'(request1_valid);
-+      rebuild_count <= rebuild_count + 32'(rebuild);
++      read_count0 <= read_count0 + 32'(request0_event_q);
++      read_count1 <= read_count1 + 32'(request1_event_q);
++      rebuild_count <= rebuild_count + 32'(rebuild_event_q);
 +    end
 +  end
 +
 +endmodule
 diff -ruN a/rtl/ere_regs.sv b/rtl/ere_regs.sv
---- a/rtl/ere_regs.sv	2026-12-26 09:04:21.277600754 +0000
-+++ b/rtl/ere_regs.sv	2026-12-26 09:04:29.727805014 +0000
+--- a/rtl/ere_regs.sv	2026-12-26 13:16:57.214075325 +0000
++++ b/rtl/ere_regs.sv	2026-12-26 13:16:57.223094878 +0000
 @@ -1,4 +1,4 @@
 -// AXI4-Lite slave and register file for identification and memory BIST.
 +// AXI4-Lite slave and register file for identification, memory BIST and event counters.
@@ -130,8 +145,8 @@ diff -ruN a/rtl/ere_regs.sv b/rtl/ere_regs.sv
          for (int m = 0; m < NUM_MACROS; m++) begin
            if (read_word == WORD_BIST_FAIL_ADDR + 10'(m))
 diff -ruN a/rtl/masirah_ere.sv b/rtl/masirah_ere.sv
---- a/rtl/masirah_ere.sv	2026-12-26 09:04:21.277677321 +0000
-+++ b/rtl/masirah_ere.sv	2026-12-26 09:04:29.728165141 +0000
+--- a/rtl/masirah_ere.sv	2026-12-26 13:16:57.214224167 +0000
++++ b/rtl/masirah_ere.sv	2026-12-26 13:17:03.419857704 +0000
 @@ -445,6 +445,27 @@
      .eg_eop_pos(eg1_eop_pos)
    );
@@ -145,16 +160,16 @@ diff -ruN a/rtl/masirah_ere.sv b/rtl/masirah_ere.sv
 +  ere_counters #(
 +    .NUM_DATA_BANKS(NUM_DATA_BANKS)
 +  ) u_counters (
-+    .clk           (clk),
-+    .reset         (core_reset),
-+    .clear         (counter_clear_pulse),
-+    .request0_valid(request_valid_q[0]),
-+    .request0_bank (request0_address_q[BANK_BITS-1:0]),
-+    .request1_valid(request_valid_q[1]),
-+    .request1_bank (request1_address_q[BANK_BITS-1:0]),
-+    .read_count0   (read_count0),
-+    .read_count1   (read_count1),
-+    .rebuild_count (rebuild_count)
++    .clk             (clk),
++    .reset           (core_reset),
++    .clear           (counter_clear_pulse),
++    .request0_accept (request0_accept),
++    .request0_bank   (rd0_addr[BANK_BITS-1:0]),
++    .request1_accept (request1_accept),
++    .request1_bank   (rd1_addr[BANK_BITS-1:0]),
++    .read_count0     (read_count0),
++    .read_count1     (read_count1),
++    .rebuild_count   (rebuild_count)
 +  );
 +
    // REGISTER FILE

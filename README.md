@@ -176,13 +176,16 @@ applied to a copy in `build/eco/src/`. The record is `runs/r15_counter_eco.rst`.
   patched database before placement; the ECO's sign-off configuration with the locked limits, a frozen table and its
   own goals; standalone SDC views and their check, run on the base's database; a clean rebuild of the base,
   byte for byte equal to run "Release 1.1 run" up to global route.
-- Open: the ECO's routing. Three trials on release 1.1's database ended with 11,950 violations after three
-  iterations, were stopped, or were still routing (14,474, 4,852, 3,623, 3,207 violations in the first four
-  iterations) when the session's work ended, against the base ECO's 2,780 to 0 in five.
-- Open: setup on the counters. After the first repair the rebuild counter misses by 33.6 ps on seven
-  endpoints, since the rebuild event runs from the request registers about 100 um away into the 32-bit
-  increment in one cycle. A register on each event beside the request registers would fix it and move the
-  count by one edge, which the specification, testbench and model must then follow.
+- Open: the ECO's routing. Four trials on release 1.1's database were stopped without converging (the best
+  went 14,474, 4,852, 3,623, 3,207, 3,040, 2,973 violations over six iterations, every one of the last in
+  bank 3's channel), against the base ECO's 2,780 to 0 in five.
+- Open: setup on the counters. In the trials the rebuild counter missed by 33.6 to 63.4 ps after the
+  first repair, since the rebuild decision ran from the request registers, which lie across the strip,
+  into the 32-bit increment in one cycle. The RTL patch now registers the rebuild event at the edge that
+  loads the request registers, so the count still moves at H+1; it passes the function checks and the
+  equivalence of its patched database, but has not been placed or routed.
+- Next: place the patch with the global placer, the release's cells fixed and the bank channels blocked,
+  instead of by connection means, and tie fewer new flops to far clock leaves.
 - Not run: the ECO's fill, final database, GDS, views and sign-off, the own checks and fault runs on its
   database, `make signoff` with the ECO, and the release run from a clean checkout.
 
