@@ -322,3 +322,13 @@ and no 32-bit read can tear. Its findings:
      - The model's tests cover the wrap; the bench cannot preload a counter, since it may not reach inside
        the design. A mutant on an upper bit that survives stays listed.
      - model tests; the ECO's mutant run
+   * - R34
+     - The rebuild count misses its cycle
+     - In the ECO's trials the rebuild decision ran from the request registers, which lie across the strip
+       (``request1_address_q`` in the south band, ``request_valid_q`` in the north), into the 32-bit
+       increment of ``rebuild_count`` in one cycle, and missed by 33.6 to 63.4 ps after the first repair.
+     - serious
+     - ``ere_counters`` registers the rebuild event at the edge that loads the request registers, from the
+       accepted requests and the request ports' bank fields, so the count still moves at H+1 and the
+       specification stands. The port events equal ``request_valid_q`` and merge into it.
+     - bench and equivalence on the patched copy; the ECO's slack once it is routed
