@@ -214,3 +214,9 @@ These are not checked:
   so bits 12 to 31 are never set in simulation. The model's tests cover the wrap.
 * The loss of the counters in scan shift, since no run shifts the chains.
 * The patched netlists, because ``gatesim`` needs the ECO's netlists and was not part of these runs.
+
+The figures above are those of the first RTL patch. The current patch registers the rebuild event beside
+the counters (design review R34), which changes no outcome at the ports, and on it the same function checks
+passed again: bench 16 of 16 items, lines 442 of 442 and branches 160 of 160, mutants 30 of 30 and control
+mutants 17 of 20. Sign-off's equivalence check on the ECO's patched database, before placement, found it
+equal to the patched RTL's synthesis register by register (run record "Counter ECO, first runs").
