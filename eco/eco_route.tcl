@@ -70,7 +70,41 @@ foreach inst [$block getInsts] {
     }
 }
 remove_fillers
+
+# The patch's cells are spread by the global placer, with every cell of the release fixed and the bank
+# channels blocked, before they are legalised: placed at the means of their connections, they gathered
+# in the channel of bank 3 and round the register file, and no trial routing converged.
+set channel_blockages {}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+    }
+}
+foreach west $macros {
+    foreach east $macros {
+        set gap [expr {[$east xMin] - [$west xMax]}]
+        if {$gap > 0 && $gap < 20 * [$block getDbUnitsPerMicron] && [$west yMin] == [$east yMin]} {
+            lappend channel_blockages [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+        }
+    }
+}
+puts "eco patch: [llength $channel_blockages] macro channels blocked for the patch's placement"
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $release_masters [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+    }
+}
+global_placement -skip_initial_place -density 0.6 -pad_left 1 -pad_right 1
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
 place_new_cells patch
+foreach blockage $channel_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # TIMING ON THE RELEASE'S WIRES
 # Nets that the patch left alone keep the release's extracted wires; the patch's own and changed nets
