@@ -101,10 +101,13 @@ global_placement -skip_initial_place -density 0.6 -pad_left 1 -pad_right 1
 foreach inst $fixed {
     $inst setPlacementStatus PLACED
 }
-place_new_cells patch
+
+# The legaliser would take the blocked rows from the release's own channel cells too, so the blockages
+# go before it.
 foreach blockage $channel_blockages {
     odb::dbBlockage_destroy $blockage
 }
+place_new_cells patch
 
 # TIMING ON THE RELEASE'S WIRES
 # Nets that the patch left alone keep the release's extracted wires; the patch's own and changed nets
