@@ -87,11 +87,13 @@ Placing the patch
 -----------------
 
 Each copied cell starts at the mean place of the cells it connects to, new ones included, which settles
-in a few dozen passes, and the fill is removed. Every start cell is then LOCKED and only the patch's cells
-are legalised into the free rows beside those places, with two sites of padding a side. The read
-multiplexer lands beside ``rdata``, which release 1.1 placed in and above the channels of banks 2 and 3, and the
-counters between it and the request registers. Packed without padding, the patch's cells filled that
-channel, and a trial route ended its third pass with 11,950 violations.
+in a few dozen passes, and a place inside the macro row moves to the band beside it. The fill is removed,
+every start cell is fixed, the bank channels and the gaps between banks are blocked, and the global
+placer spreads the patch's cells from those places. The blockages are then removed, and only the patch's
+cells are legalised into the free rows, with two sites of padding a side, while the start cells stay
+LOCKED. Placed at the means of their connections alone, the patch's cells gathered in the channel of bank
+3, where release 1.1 put much of the register file's read path, and no trial routing converged there
+(run record "Counter ECO, first runs").
 
 A cone input that a register of the release drives joins the net of that register's buffer tree that is
 cheapest to reroute near the new cell (the span of its pins plus the distance to its nearest pin),

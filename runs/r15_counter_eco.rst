@@ -96,7 +96,13 @@ run from the counters to the read multiplexer, and the clock stubs of the new fl
 um away (median 34 um). Trial 1 also rerouted whole nets of a hundred pins for the scan enable and the scan inputs, which trial 3
 no longer touches.
 
-So the routing did not converge in any trial. Moving the patch out of the macro row did not help, so its
+   * - 5: the registered rebuild event (below), and the patch spread by the global placer with the
+       release's cells fixed and the macro channels blocked, then legalised with padding (12 threads)
+     - 1,508
+     - see the end of this record
+     - 
+
+So the routing did not converge in trials 1 to 4. Moving the patch out of the macro row did not help, so its
 cells and nets crowd the bands too; the next attempt should place the patch with the global placer (with
 the release's cells fixed and the bank channels blocked) rather than by connection means, and tie fewer
 new flops to far clock leaves.
@@ -137,8 +143,17 @@ On this patch the patched copy passes ``signoff run signoff/masirah_ere_eco.toml
 design,bench,coverage,mutants`` again (bench 16 of 16 items, lines 442 of 442 and branches 160 of 160,
 mutants 30 of 30, control 17 of 20, the base's three survivors), and sign-off's logic group on its
 patched database before placement gives structure 7 of 7, crossings 8 of 8 and equivalence 6 of 6, with
-frozen failing only on ``FILLER_*`` as before (106 new sinks now). This patch has not been placed or
-routed.
+frozen failing only on ``FILLER_*`` as before (106 new sinks now). Trial 5 placed this patch with the
+global placer (maximum legalisation move 8.7 um), and its first repair closed setup and hold on
+placement estimates without resizing a cell of the release:
+
+.. code-block:: text
+
+   eco patch    setup WNS     7.9 ps, TNS       0.0 ps,    0 endpoints; hold WNS   -30.3 ps, TNS    -194.3 ps,   41 endpoints; 107 slew, 0 capacitance violations
+   eco 1: 0 cells of the release resized in place, 0 given their own master back
+   eco repair1  setup WNS     3.6 ps, TNS       0.0 ps,    0 endpoints; hold WNS     6.0 ps, TNS       0.0 ps,    0 endpoints; 0 slew, 0 capacitance violations
+
+The only setup miss before the repair was the new input path into ``rebuild_event_q`` (-75.5 ps).
 
 Base rebuild
 ------------
