@@ -4,7 +4,8 @@ Counter ECO, first runs
 The first runs of the counter ECO (release 1.2), on release 1.1's final database, at 8 and then 12 threads
 on 2026-12-26. The base's database is the one of run "Release 1.1 run", copied from that run's build (its
 sha256 below), since the base stages repeat exactly. No ECO run reached a routed database in the session,
-so the ECO has no sign-off yet, and release 1.2 is not made.
+so the ECO has no sign-off yet, and release 1.2 is not made. Trials 1 to 4 are stopped runs of the ECO's
+routing stage; trial 5 is the flow of commit 714de99.
 
 Synthesised patch
 -----------------
@@ -99,13 +100,15 @@ no longer touches.
    * - 5: the registered rebuild event (below), and the patch spread by the global placer with the
        release's cells fixed and the macro channels blocked, then legalised with padding (12 threads)
      - 1,508
-     - see the end of this record
-     - 
+     - 12,992, 2,735, 2,025, and 1,794 at 40% of the fourth
+     - converging when the session's work ended; its last passes' violations lie in the north band above
+       banks 2 and 3 (x = 140 to 220 um, y = 120 to 140 um)
 
-So the routing did not converge in trials 1 to 4. Moving the patch out of the macro row did not help, so its
-cells and nets crowd the bands too; the next attempt should place the patch with the global placer (with
-the release's cells fixed and the bank channels blocked) rather than by connection means, and tie fewer
-new flops to far clock leaves.
+So the routing did not converge in trials 1 to 4. Moving the patch out of the macro row alone did not help,
+since its cells and nets then crowded the band. Trial 5, with the global placer, came down from its first
+pass like the base's own ECO (2,780 after the first pass there) and was still routing, with its
+violations in the north band above banks 2 and 3, when the session's work ended. Hanging fewer new flops
+on far clock leaves would shorten the patch's nets further.
 
 Timing of the patch before routing
 ----------------------------------

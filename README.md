@@ -176,16 +176,19 @@ applied to a copy in `build/eco/src/`. The record is `runs/r15_counter_eco.rst`.
   patched database before placement; the ECO's sign-off configuration with the locked limits, a frozen table and its
   own goals; standalone SDC views and their check, run on the base's database; a clean rebuild of the base,
   byte for byte equal to run "Release 1.1 run" up to global route.
-- Open: the ECO's routing. Four trials on release 1.1's database were stopped without converging (the best
-  went 14,474, 4,852, 3,623, 3,207, 3,040, 2,973 violations over six iterations, every one of the last in
-  bank 3's channel), against the base ECO's 2,780 to 0 in five.
+- Open: the ECO's routing. Four trials with the patch placed at its connections' means were stopped
+  without converging (the best went from 14,474 to 2,973 violations over six iterations, every one of the
+  last in bank 3's channel). A fifth, with the patch spread by the global placer, went 12,992, 2,735, 2,025
+  and was still routing when the session's work ended; the base's own ECO went from 2,780 to 0 in five.
 - Open: setup on the counters. In the trials the rebuild counter missed by 33.6 to 63.4 ps after the
   first repair, since the rebuild decision ran from the request registers, which lie across the strip,
   into the 32-bit increment in one cycle. The RTL patch now registers the rebuild event at the edge that
   loads the request registers, so the count still moves at H+1; it passes the function checks and the
-  equivalence of its patched database, but has not been placed or routed.
-- Next: place the patch with the global placer, the release's cells fixed and the bank channels blocked,
-  instead of by connection means, and tie fewer new flops to far clock leaves.
+  equivalence of its patched database, and with the patch spread by the global placer the first repair
+  closes setup (+3.6 ps) and hold (+6.0 ps) on placement estimates.
+- Next: let the fifth trial's routing finish (or hang fewer new flops on far clock leaves), then the second
+  round, fill, views, the ECO's sign-off and a development `make signoff SIGNOFF_FLAGS=--record`, then the
+  release run from a clean checkout.
 - Not run: the ECO's fill, final database, GDS, views and sign-off, the own checks and fault runs on its
   database, `make signoff` with the ECO, and the release run from a clean checkout.
 
