@@ -242,13 +242,23 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - 8,960.8
      - Release 1.1 run
 
-   * - counter ECO, routing trials on release 1.1's database (patch packed, then padded with one
-       scan-enable buffer, chain segments and buffer-tree taps)
-     - 258a79a
-     - ECO detailed routing, not converged (11,950 after three iterations; 3,207 after four)
-     - -33.6 (counters, placement estimate)
-     - -123.8
-     - +6.4
+   * - counter ECO, routing trials 1 to 4 on release 1.1's database (patch at its connections' means,
+       packed, then padded, with one scan-enable buffer, chain segments and buffer-tree taps)
+     - 258a79a, a74a4f5
+     - ECO detailed routing, stopped (best 2,973 after six iterations)
+     - -33.6 to -63.4 (counters, placement estimate)
+     - -123.8 to -423.9
+     - +6.4 to +7.0
+     -
+     - not routed
+     -
+     - Counter ECO, first runs
+   * - counter ECO, trial 5: registered rebuild event, patch spread by the global placer
+     - 714de99
+     - ECO detailed routing, converging (12,992, 2,735, 2,025) at the end of the session's work
+     - +3.6 (placement estimate)
+     - 0
+     - +6.0
      -
      - not routed
      -
