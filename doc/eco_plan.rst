@@ -108,13 +108,14 @@ that sits on a tree leaf (a net of the tree builder, ``clknet_*``) reaching its 
 alone, so never behind a clock gate or a port register's delay buffers. A leaf takes two new flops at
 most.
 
-The skew stays in budget because a new flop shares its neighbour's leaf, and its clock pin is within a few
-microns of wire of that neighbour's, so its arrival is its neighbour's to within a picosecond. The counters
-are not port registers, so the 30 ps port budget does not apply to them, and ``rdata`` and the clear
-pulse keep the leaves of the ``axi_clk`` domain. A leaf of the tree drives up to some tens of flops, and two
-more clock pins of a SDFHx1 (about 0.6 fF each) add a few percent to its load, so its slew, 35 ps or less
-at TT on release 1.1 against sign-off's 60 ps, moves by about a picosecond. The final report of the ECO
-gives the leaves' slew on the extracted wires.
+A new flop's arrival is its leaf's plus the wire of its own stub. The counters are not port registers, so
+the 30 ps port budget does not apply to them, and ``rdata`` and the clear pulse keep the leaves of the
+``axi_clk`` domain. Two more clock pins of a SDFHx1 (about 0.6 fF each) add a few percent to a leaf's load.
+The stubs are longer than that argument wants: with two new flops a leaf, the 96 counter flops need 48
+leaves, and the chosen leaf's nearest flop lies a median 34 um and at most 102 um from the new flop's
+place, so the stubs add wire to their leaves and skew to the counters' own paths. The ECO's repair and its
+extraction after routing time both, and sign-off judges the clock-pin slew at TT (60 ps; release 1.1 read
+35 ps or less). Hanging more new flops on each of fewer, nearer leaves would shorten the stubs.
 
 Scan
 ----
