@@ -255,7 +255,7 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - Counter ECO, first runs
    * - counter ECO, trial 5: registered rebuild event, patch spread by the global placer
      - 714de99
-     - ECO detailed routing, converging (12,992, 2,735, 2,025) at the end of the session's work
+     - ECO detailed routing, converging (12,992 to 140 in nine iterations) at the end of the session's work
      - +3.6 (placement estimate)
      - 0
      - +6.0

@@ -100,13 +100,13 @@ no longer touches.
    * - 5: the registered rebuild event (below), and the patch spread by the global placer with the
        release's cells fixed and the macro channels blocked, then legalised with padding (12 threads)
      - 1,508
-     - 12,992, 2,735, 2,025, and 1,794 at 40% of the fourth
-     - converging when the session's work ended; its last passes' violations lie in the north band above
-       banks 2 and 3 (x = 140 to 220 um, y = 120 to 140 um)
+     - 12,992, 2,735, 2,025, 903, 541, 368, 233, 194, 140
+     - converging when the session's work ended; the violations of its second and third passes lay in the
+       north band above banks 2 and 3 (x = 140 to 220 um, y = 120 to 140 um)
 
 So the routing did not converge in trials 1 to 4. Moving the patch out of the macro row alone did not help,
-since its cells and nets then crowded the band. Trial 5, with the global placer, came down from its first
-pass like the base's own ECO (2,780 after the first pass there) and was still routing, with its
+since its cells and nets then crowded the band. Trial 5, with the global placer, came down to 140 violations
+in nine passes and was still routing, with its
 violations in the north band above banks 2 and 3, when the session's work ended. Hanging fewer new flops
 on far clock leaves would shorten the patch's nets further.
 

@@ -178,8 +178,8 @@ applied to a copy in `build/eco/src/`. The record is `runs/r15_counter_eco.rst`.
   byte for byte equal to run "Release 1.1 run" up to global route.
 - Open: the ECO's routing. Four trials with the patch placed at its connections' means were stopped
   without converging (the best went from 14,474 to 2,973 violations over six iterations, every one of the
-  last in bank 3's channel). A fifth, with the patch spread by the global placer, went 12,992, 2,735, 2,025
-  and was still routing when the session's work ended; the base's own ECO went from 2,780 to 0 in five.
+  last in bank 3's channel). A fifth, with the patch spread by the global placer, went from 12,992 to 140 in
+  nine iterations and was still routing when the session's work ended; the base's own ECO went from 2,780 to 0 in five.
 - Open: setup on the counters. In the trials the rebuild counter missed by 33.6 to 63.4 ps after the
   first repair, since the rebuild decision ran from the request registers, which lie across the strip,
   into the 32-bit increment in one cycle. The RTL patch now registers the rebuild event at the edge that
