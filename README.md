@@ -194,7 +194,7 @@ applied to a copy in `build/eco/src/`. The record is `runs/r15_counter_eco.rst`.
 
 ## Release 1.1
 
-The release is the commit tagged `v1.1`: the flow of commit f56ff87 with the views that its run wrote
+The release is commit cbf011f: the flow of commit f56ff87 with the views that its run wrote
 (`views/`), the renewed `runs/signoff.csv`, and records and documents.
 
 - Run: `make signoff SIGNOFF_FLAGS=--record` at 12 threads in a clean worktree beside the shared folder, on an
@@ -224,8 +224,7 @@ passed, slack and electrical open, and clocks failed only on the pending row for
 passes now and was removed after the run. The release run gave `SIGNOFF FAIL`, since the release bars allow
 nothing open (slack, electrical) and its record check read the second pass's figures. The make run then exited 1 on the own
 port-skew check (31.6 ps against 30 ps) and on a crash in the script that damages the netlist for one fault
-run, fixed after the release in commit 460dfc9. All are in the record of run "Third full pass". The commit
-is tagged `v1.0`.
+run, fixed after the release in commit 460dfc9. All are in the record of run "Third full pass".
 
 The release contains the hand-off views that `make views` writes from the final database (GDS, abstract LEF,
 timing models at SS, TT and FF in `func`, netlists with and without supply pins, SPEF at each corner, SDC of
