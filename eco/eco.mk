@@ -125,3 +125,15 @@ eco-function: $(ECO_SRC)/design.json
 # flop, written from the patch report and committed.
 eco-frozen-table: $(ECO_FLOW)/patch.json eco/frozen_table.py
 	python3 eco/frozen_table.py $< signoff/masirah_ere_eco.frozen.toml
+
+# LAYOUT PICTURE
+# The new cells of ECO_PICTURE_ODB by kind over the macros, for the run record. The counts of removed,
+# moved and resized release cells are printed with it.
+ECO_PICTURE_ODB ?= $(ECO_FLOW)/final.odb
+ECO_PICTURE ?= runs/images/r15_counter_eco.png
+.PHONY: eco-picture
+eco-picture: $(FLOW_BUILD)/final.odb $(ECO_PICTURE_ODB) eco/picture_data.py eco/picture.py
+	@mkdir -p $(ECO_FLOW)/reports $(dir $(ECO_PICTURE))
+	openroad -no_init -no_splash -exit -threads $(THREADS) -python eco/picture_data.py $(FLOW_BUILD)/final.odb \
+		$(ECO_PICTURE_ODB) $(ECO_FLOW)/reports/eco_cells.csv
+	klayout -zz -rd table=$(ECO_FLOW)/reports/eco_cells.csv -rd image=$(ECO_PICTURE) -rd width=1200 -r eco/picture.py
