@@ -208,6 +208,8 @@ proc route_changed {label touched} {
     puts "eco $label: $rerouted nets to route again"
     global_route -end_incremental -congestion_report_file $::report_dir/congestion_eco_$label.rpt
     global_connect
+    # A checkpoint of the globally routed round, from which a detailed routing can be restarted alone.
+    write_db [file rootname $::env(STAGE_OUTPUT)]_${label}_groute.odb
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
         set routing ""
         set failed [catch {tee -variable routing [list detailed_route -output_drc $::report_dir/eco_${label}_drc.rpt -drc_report_iter_step 1 \
