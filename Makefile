@@ -28,20 +28,26 @@ ci: test-model check-function eco-function flow-ci
 # SIGN-OFF
 # The base flow to GDS, then the signoff command on every check, the project's own checks on the
 # final database and netlist, and their runs on damaged inputs, side by side, since none reads
-# another's result. The counter ECO is built on the base's final database meanwhile, and its own
-# sign-off, checks and fault runs follow it. Each writes its own folder and log; every one runs even
-# when another fails, and the target fails if any of them did.
+# another's result. The counter ECO's synthesis runs beside the base flow, and the rest of the ECO
+# starts on the base's final database, beside the base's GDS, views and sign-off; its own sign-off,
+# checks and fault runs follow it. Each writes its own folder and log; every one runs even when
+# another fails, and the target fails if any of them did.
 ECO_CHECKS := CHECK_ODB=$(ECO_FLOW)/final.odb CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_SPEF=$(ECO_FLOW)/final.spef \
 	CHECK_FLOORPLAN_ODB=$(FLOW_BUILD)/2_2_floorplan.odb CHECK_VIEWS=$(ECO_VIEWS) CHECK_DESIGN=$(ECO_SRC)/design.json CHECK_BIST_FLAGS=--counters
-signoff: gds views
-	@status=0; \
+signoff:
+	@status=0; mkdir -p build; \
+	$(MAKE) --no-print-directory eco-synth $(ECO_FLOW)/generic_eco.json > build/eco-synth.log 2>&1 & eco_synth_pid=$$!; \
+	$(MAKE) --no-print-directory final || { wait $$eco_synth_pid; exit 1; }; \
+	wait $$eco_synth_pid || status=1; \
+	$(MAKE) --no-print-directory eco eco-views > build/eco.log 2>&1 & eco_pid=$$!; \
+	$(MAKE) --no-print-directory gds views || status=1; \
 	signoff run $(CONFIG) --out build/signoff $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory own-checks CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
 		CHECK_SPEF=$(FLOW_BUILD)/final.spef CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-final \
 		> build/own-checks.log 2>&1 & checks_pid=$$!; \
 	$(MAKE) --no-print-directory check-own-faults CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
 		CHECK_BUILD=build/checks-faults > build/own-faults.log 2>&1 & faults_pid=$$!; \
-	$(MAKE) --no-print-directory eco eco-views > build/eco.log 2>&1 || status=1; \
+	wait $$eco_pid || status=1; \
 	date -u +"counter ECO and its views ended %FT%TZ" >> $(FLOW_BUILD)/stage_times.txt; \
 	signoff run $(ECO_CONFIG) --out build/signoff-eco $(SIGNOFF_FLAGS) > build/signoff-eco.log 2>&1 & eco_signoff_pid=$$!; \
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-eco \
@@ -51,8 +57,8 @@ signoff: gds views
 	for pid in $$signoff_pid $$checks_pid $$faults_pid $$eco_signoff_pid $$eco_checks_pid $$eco_faults_pid; do \
 		wait $$pid || status=1; \
 	done; \
-	for log in build/signoff.log build/own-checks.log build/own-faults.log build/eco.log build/signoff-eco.log \
-		build/own-checks-eco.log build/own-faults-eco.log; do echo "== $$log"; cat $$log; done; \
+	for log in build/eco-synth.log build/signoff.log build/own-checks.log build/own-faults.log build/eco.log \
+		build/signoff-eco.log build/own-checks-eco.log build/own-faults-eco.log; do echo "== $$log"; cat $$log; done; \
 	date -u +"sign-off, own checks and fault runs ended %FT%TZ" >> $(FLOW_BUILD)/stage_times.txt; \
 	exit $$status
 
