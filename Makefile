@@ -30,7 +30,7 @@ ci: test-model check-function eco-function flow-ci
 # final database and netlist, and their runs on damaged inputs, side by side, since none reads
 # another's result. The counter ECO's synthesis runs beside the base flow, and the rest of the ECO
 # starts on the base's final database, beside the base's GDS, views and sign-off; its own sign-off,
-# checks and fault runs follow it. Each writes its own folder and log; every one runs even when
+# checks and fault runs follow it. The views of each corner and mode are written side by side. Each writes its own folder and log; every one runs even when
 # another fails, and the target fails if any of them did.
 ECO_CHECKS := CHECK_ODB=$(ECO_FLOW)/final.odb CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_SPEF=$(ECO_FLOW)/final.spef \
 	CHECK_FLOORPLAN_ODB=$(FLOW_BUILD)/2_2_floorplan.odb CHECK_VIEWS=$(ECO_VIEWS) CHECK_DESIGN=$(ECO_SRC)/design.json CHECK_BIST_FLAGS=--counters
@@ -39,8 +39,8 @@ signoff:
 	$(MAKE) --no-print-directory eco-synth $(ECO_FLOW)/generic_eco.json > build/eco-synth.log 2>&1 & eco_synth_pid=$$!; \
 	$(MAKE) --no-print-directory final || { wait $$eco_synth_pid; exit 1; }; \
 	wait $$eco_synth_pid || status=1; \
-	$(MAKE) --no-print-directory eco eco-views > build/eco.log 2>&1 & eco_pid=$$!; \
-	$(MAKE) --no-print-directory gds views || status=1; \
+	$(MAKE) --no-print-directory -j3 eco eco-views > build/eco.log 2>&1 & eco_pid=$$!; \
+	$(MAKE) --no-print-directory -j3 gds views || status=1; \
 	signoff run $(CONFIG) --out build/signoff $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory own-checks CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
 		CHECK_SPEF=$(FLOW_BUILD)/final.spef CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-final \

@@ -151,16 +151,24 @@ block is routed once.
 The routed result is then extracted and timed like sign-off. Where that shows a setup or hold miss in
 ``func`` or ``shift``, or a slew or capacitance violation, a second round repairs on the extracted wires
 (hold below 2 ps) and routes the nets that it changed. The new loads on the request registers, which start
-the broadcast to the banks, are timed there too (design review R29). Fill, the final database, the GDS and
-the views follow with the base's own scripts.
+the broadcast to the banks, are timed there too (design review R29).
+
+The counters' request events come from the read ports themselves (``rd0_addr[3:0]``, ``rd1_addr[3:0]``,
+``rd0_valid``, ``rd1_valid``), and the patch joins their new gates to those ports' own nets, in front of the
+ports' buffers, which sign-off's electrical check rejects (run record "Counter ECO, first runs"). A stage on
+the routed database therefore moves each new load of an input port to the output of that port's buffer
+chain, the net that the release's request registers read, and routes the 20 nets again (``eco/eco_ports.tcl``).
+Fill, the final database, the GDS and the views follow with the base's own scripts.
 
 Frozen design and targets
 -------------------------
 
 The ECO's sign-off configuration has the same locked limits as the base and a ``[frozen]`` table that
 starts from release 1.1's final database. It keeps ports, pins, pin order, outline, placement and clock
-tree. The exceptions are named in the table with their reasons: the fill, which comes out and goes back,
-the 444 swept cells of the old cones, and the 106 new flops as clock-tree sinks.
+tree. The exceptions are named in the table with their reasons: the 444 swept cells of the old cones, and
+the 106 new flops as clock-tree sinks. The fill comes out for the patch's placement and goes back after its
+routing, but sign-off's frozen check leaves fill cells out of its comparison, and it rejects an exception
+that matches no change, so the fill has no entry.
 
 The ECO's own targets are goals in the same configuration, each at twice the synthesised patch's own count,
 which leaves room for the repair's buffers and no room for a second implementation:

@@ -87,9 +87,19 @@ $(ECO_FLOW)/eco_2_route.odb: $(ECO_FLOW)/eco_1_patch.odb $(ECO_FLOW)/eco_1_patch
 		> $(ECO_FLOW)/eco_2_route.log 2>&1 || { tail -20 $(ECO_FLOW)/eco_2_route.log; exit 1; }; \
 	echo "eco_2_route $$(( $$(date +%s) - start )) s at $(THREADS) threads, ended $$(date -u +%FT%TZ)" >> $(ECO_FLOW)/stage_times.txt
 
+# PORT BUFFERS
+# The patch's loads on input ports move behind the ports' buffers, and their nets are routed again.
+$(ECO_FLOW)/eco_2_ports.odb: $(ECO_FLOW)/eco_2_route.odb eco/eco_ports.tcl $(LATE_INPUTS)
+	@start=$$(date +%s); \
+	$(ECO_STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ ECO_REPORT=$(ECO_FLOW)/patch.json \
+		openroad -no_init -no_splash -exit -threads $(THREADS) eco/eco_ports.tcl \
+		> $(ECO_FLOW)/eco_2_ports.log 2>&1 || { tail -20 $(ECO_FLOW)/eco_2_ports.log; exit 1; }; \
+	echo "eco_2_ports $$(( $$(date +%s) - start )) s at $(THREADS) threads, ended $$(date -u +%FT%TZ)" >> $(ECO_FLOW)/stage_times.txt
+	grep "^eco ports" $(ECO_FLOW)/eco_2_ports.log
+
 # FILL, FINAL DATABASE AND GDS
 # The base's own fill and final scripts.
-$(ECO_FLOW)/eco_3_fill.odb: $(ECO_FLOW)/eco_2_route.odb $(FLOW_SCRIPTS)/fill.tcl
+$(ECO_FLOW)/eco_3_fill.odb: $(ECO_FLOW)/eco_2_ports.odb $(FLOW_SCRIPTS)/fill.tcl
 	$(STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ openroad -no_init -no_splash -exit -threads $(THREADS) \
 		$(FLOW_SCRIPTS)/fill.tcl > $(ECO_FLOW)/eco_3_fill.log 2>&1 || { tail -20 $(ECO_FLOW)/eco_3_fill.log; exit 1; }
 
@@ -137,3 +147,12 @@ eco-picture: $(FLOW_BUILD)/final.odb $(ECO_PICTURE_ODB) eco/picture_data.py eco/
 	openroad -no_init -no_splash -exit -threads $(THREADS) -python eco/picture_data.py $(FLOW_BUILD)/final.odb \
 		$(ECO_PICTURE_ODB) $(ECO_FLOW)/reports/eco_cells.csv
 	klayout -zz -rd table=$(ECO_FLOW)/reports/eco_cells.csv -rd image=$(ECO_PICTURE) -rd width=1200 -r eco/picture.py
+
+# TIMING MODELS AGAINST RELEASE 1.1
+# The largest shifts of each corner's Liberty tables, and the tables that only one release has, for
+# the integration notes.
+.PHONY: eco-compare-views
+eco-compare-views: eco/compare_views.py
+	@for corner in $(VIEW_CORNERS); do echo "== $$corner"; \
+		python3 eco/compare_views.py views/masirah_ere_func_$$corner.lib $(ECO_VIEWS_COMMITTED)/masirah_ere_func_$$corner.lib 8 || exit 1; \
+	done

@@ -3,9 +3,8 @@
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "FILLER_* is the fill, which comes out for the ECO's placement and goes back after its routing; the named cells of release 1.1 are the old read multiplexer and decode, swept as dead once the changed registers took their new cones; the new flops are the counters, the clear pulse and rdata[29:22], added as sinks of existing clock leaves"
+reason = "the named cells of release 1.1 are the old read multiplexer and decode, swept as dead once the changed registers took their new cones; the new flops are the counters, the clear pulse and rdata[29:22], added as sinks of existing clock leaves"
 except = [
-    "FILLER_*",
     "_65728_",
     "_65730_",
     "_65732_",
