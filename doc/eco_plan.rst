@@ -115,7 +115,12 @@ The stubs are longer than that argument wants: with two new flops a leaf, the 96
 leaves, and the chosen leaf's nearest flop lies a median 34 um and at most 102 um from the new flop's
 place, so the stubs add wire to their leaves and skew to the counters' own paths. The ECO's repair and its
 extraction after routing time both, and sign-off judges the clock-pin slew at TT (60 ps; release 1.1 read
-35 ps or less). Hanging more new flops on each of fewer, nearer leaves would shorten the stubs.
+35 ps or less). On the first routed database three new flops read 60.2 to 69.3 ps there, on leaves whose
+drivers lay 52 to 72 um away. The stage that follows the routing (``eco/eco_fix.tcl``) therefore times the
+new flops' clock pins at TT on its own extraction, and moves each one over 50 ps, which leaves 10 ps to the
+limit, to the leaf whose driver is nearest to it, among the leaves that reach the clock port through
+buffers alone. The moved flops' old and new leaves are routed again with the port nets. Hanging more new
+flops on each of fewer, nearer leaves in the patch itself would shorten the stubs from the start.
 
 Scan
 ----
@@ -157,7 +162,7 @@ The counters' request events come from the read ports themselves (``rd0_addr[3:0
 ``rd0_valid``, ``rd1_valid``), and the patch joins their new gates to those ports' own nets, in front of the
 ports' buffers, which sign-off's electrical check rejects (run record "Counter ECO, first runs"). A stage on
 the routed database therefore moves each new load of an input port to the output of that port's buffer
-chain, the net that the release's request registers read, and routes the 20 nets again (``eco/eco_ports.tcl``).
+chain, the net that the release's request registers read, and routes the 20 nets again (``eco/eco_fix.tcl``).
 Fill, the final database, the GDS and the views follow with the base's own scripts.
 
 Frozen design and targets

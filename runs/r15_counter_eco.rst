@@ -158,6 +158,68 @@ placement estimates without resizing a cell of the release:
 
 The only setup miss before the repair was the new input path into ``rebuild_event_q`` (-75.5 ps).
 
+Trial 6: the routed ECO
+-----------------------
+
+Trial 6 is trial 5's flow again (commit 172c8b5, which only adds a checkpoint before each detailed
+routing), at 12 threads on 2026-12-26 from 15:17 UTC. It repeated trial 5's passes exactly and went on to
+converge. Below 100 violations the router works in "guides tiles" passes, single-threaded; the first took
+14 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - nets routed again
+     - violations by iteration
+   * - first, after the repair on placement estimates
+     - 1,508
+     - 12,992, 2,735, 2,025, 903, 541, 368, 233, 194, 140, 99, 36, 3, 3, 0
+   * - second, after the repair on the first round's extraction
+     - 96
+     - 1,084, 163, 89, 9, 4, 3, 3, 16, 11, 0
+
+The first round's extraction gave:
+
+.. code-block:: text
+
+   eco round1   setup WNS     1.1 ps, TNS       0.0 ps,    0 endpoints; hold WNS    -6.3 ps, TNS      -9.6 ps,    2 endpoints; 4 slew, 0 capacitance violations
+   eco repair2  setup WNS     1.1 ps, TNS       0.0 ps,    0 endpoints; hold WNS     2.8 ps, TNS       0.0 ps,    0 endpoints; 0 slew, 0 capacitance violations
+
+The second round added nine buffers on seven nets for slew and two hold buffers. Six of the slew nets
+are release nets in bank 3's channel that the first round routed again (``capture_q[108]``,
+``capture_q[242]``, ``write_data_q[0]`` and ``[17]``, and ``rdata[31]`` and ``[8]``, whose registers
+took new cones); the seventh is a counter net. The hold misses were ``u_counters.read_count0[30]`` and bank
+4's ``row_compare_q[1]``. So the placement estimates missed the detours that these nets took through the
+crowded channel. The routing stage took 144 minutes (first round 88, second 56); the second round alone
+costs a full detailed routing, since each costs about 20 minutes for the first iteration whatever the
+change.
+
+Trial 7 tried to estimate the patch's nets from the global route instead (``estimate_parasitics
+-global_routing``), so that the first repair would see those detours. Its first repair stopped with
+``RSZ-0074 Failed to build tree from global routes for pin 'load_slew10468/Y'``, a release net, and the
+flow keeps the placement estimates.
+
+Sign-off of the routed database
+-------------------------------
+
+``signoff run signoff/masirah_ere_eco.toml`` on trial 6's final database (views committed first) failed
+two items, and passed every other item that had ended when the fixes below were made:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 451 s
+           fail port_buffers: 10 ports meet logic with no buffer or pad between: rd0_addr[0], rd0_addr[1], rd0_addr[2], rd0_addr[3], rd0_valid and 5 more
+   FAIL  frozen       6 of 7 items passed, 475 s
+           fail listed: 1 frozen.except names that match no change: FILLER_*
+
+The counters' request events read the read ports, and the patch joined their new gates to the ports'
+own nets, ahead of the ports' buffers (for ``rd0_addr[0]`` ahead of a hold buffer of the release). A new
+stage on the routed database, ``eco/eco_fix.tcl``, moves each new load of an input port to the output of
+the port's buffer chain (the net that the request registers read) and routes the 20 nets again. The
+frozen check leaves fill cells out, so ``FILLER_*`` matched nothing and the frozen table no longer names
+it.
+
 Base rebuild
 ------------
 
