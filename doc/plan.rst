@@ -429,57 +429,50 @@ fourth pass's build) and of run "Late-register ECO stage", against the budget of
 
 Each stage appends its wall time to ``build/flow/stage_times.txt``.
 
-Release 1.2 adds the counter ECO to the same run (ECO plan). Its flow runs beside the base's sign-off, own
-checks and fault runs, and its own sign-off, checks and fault runs follow it, so the run is the base's flow,
-then the longer of the base's sign-off and the ECO's flow, then the ECO's sign-off. The ECO's stages, with
-the times of the session's trials:
+Release 1.2 adds the counter ECO to the same run (ECO plan). The ECO's synthesis runs beside the base's
+flow, the rest of the ECO starts on the base's final database, beside the base's GDS, views, sign-off, own
+checks and fault runs, and the ECO's own sign-off, checks and fault runs follow it. The ECO's stages, with
+the times of trial 6 and its fix stage at 12 threads (run record "Counter ECO, first runs"):
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - trials
+     - trial 6
      - budget, 12 threads
    * - synthesis of the patched copy
-     - 3.1 min at 4 threads
+     - 2.4 min at 4 threads, beside the base's flow
      - 3 min
-   * - generic netlists and patch
-     - 1.6 min
+   * - generic netlists, patch and filtered SPEF
+     - 1.5 min
      - 2 min
-   * - placement, repair, first routing
-     - 19 min to the router, then 17 min for its first iteration and 6 to 10 for each later one; no trial
-       converged
+   * - placement, repair, first routing and its extraction
+     - 88 min (16 to the router, 66 routing, 6 extraction)
      - 60 min
    * - second round, where the first's extraction needs it
-     - not reached
+     - 56 min
      - 30 min
-   * - fill, final report, GDS, views with standalone SDC
-     - not reached
-     - 30 min
+   * - port loads and clock stubs, routed again
+     - about 60 min, beside the first sign-off's runs
+     - none
+   * - fill, final report, GDS
+     - 8 min
+     - 8 min
+   * - views with standalone SDC
+     - 32 min one after another (each SDC and its check about 9 min)
+     - 15 min side by side
    * - sign-off, own checks and fault runs of the ECO
-     - not reached
-     - 65 min, side by side
-   * - ECO in all, after the base's flow
-     - not reached
-     - 190 min, of which 65 beside the base's sign-off
+     - 61 min side by side, beside the routing of the fix stage
+     - 45 min
+   * - ECO in all, after the base's final database
+     - about 305 min
+     - 163 min
 
-On these budgets the run takes 182 minutes for the base's flow, 125 for the ECO's beside the base's
-sign-off, and 65 for the ECO's sign-off, 372 minutes in all, over the 5 hours. The base's stages take less
-than their budgets on a quiet machine (the session's clean rebuild reached the end of global route in 46
-minutes, at low priority beside the ECO's trials, against 49 budgeted), so the run can fit, but only once
-the ECO's routing converges within its hour.
-
-Test
-----
-
-BIST runs March C- on all macros at once at 1.2 GHz. Its multiplexers sit in front of the command and
-write-data registers and its comparators behind the capture registers, so every functional macro pin is
-driven by a register and read into one. Results travel to the register file through pipeline registers.
-The sequencer's command reaches the banks through one register stage; its enable and data bit are
-registered in every bank, in the same cycle, so that no single register drives the write-data selects of
-all banks across the strip.
-
-Scan is full, in 24 chains within 5% of one another in length, swapped and stitched by our own scripts after
-placement, since the flow's scan replacement fails on this kit. A macro is a black box to test, so each
-macro's 138 input nets are folded by XOR trees into eight observation flops beside it. Every capture
-register is a scan flop and so is controllable.
+With the base's flow at 72 minutes to its final database (run "Release 1.1 run" as repeated for this issue
+took 82 minutes for flow and views), the run takes about 6 hours on trial 6's times, over the 5 hours.
+Every detailed routing costs about 20 minutes for its first iteration and 14 for its second, whatever
+the change, and the router's single-threaded "guides tiles" passes below 100 violations add up to 15
+minutes each. The fix stage and the second round are therefore the two levers: the patch script can take
+the ports' loads behind their buffers and choose clock leaves by their drivers' distance itself, so that
+the fix stage has nothing to do, and a first repair that foresees the detours in the crowded channels
+would spare the second round.

@@ -15,10 +15,9 @@ macros, the 16 um channels between each macro pair, the cell bands south and nor
 `clk` trunk with its column, tap and macro buffers in red. `make readme-image` draws it.
 
 **Status: release 1.1 (commit cbf011f) is the signed-off block. Release 1.2, which adds three event
-counters to the register map as a functional ECO on release 1.1's routed database, is not made.** Its
-specification, RTL patch, testbench and model patches, ECO scripts and sign-off configuration are in;
-the patched copy passes design, bench, coverage and mutants, but no ECO run reached a routed database, so
-the ECO has no sign-off yet (section "Release 1.2, in progress"). The figures below are release 1.1's.
+counters to the register map as a functional ECO on release 1.1's routed database, is not made.** The ECO
+has been routed and signed off once in development, with two items failing, both since fixed by a stage
+on the routed database (section "Release 1.2, in progress"). The figures below are release 1.1's.
 
 Release 1.1: `make signoff SIGNOFF_FLAGS=--record` ran from an empty build at 12 threads in
 one session (run "Release 1.1 run", 4 hours 6 minutes, flow of commit f56ff87; section "Release 1.1"
@@ -166,31 +165,30 @@ size the grid), `make bump-sites`, `make hold-classes`, `make hold-path`, `make 
 Release 1.2 adds `COUNTER_CTRL`, `READ_COUNT0`, `READ_COUNT1` and `REBUILD_COUNT` (interface specification,
 section "Event counters") as a functional ECO on release 1.1's final database (ECO plan). The base's RTL,
 constraints, testbench, model and flow stay as they are; every change to them is a patch in `eco/counters/`,
-applied to a copy in `build/eco/src/`. The record is `runs/r15_counter_eco.rst`.
+applied to a copy in `build/eco/src/`. The record is `runs/r15_counter_eco.rst`. No release commit has
+been made: the release run from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) has not run.
 
-- Done: the register map change specified and reviewed (design review R24 to R33); the RTL, testbench and
+- Done: the register map change specified and reviewed (design review R24 to R34); the RTL, testbench and
   model patches, with the patched copy passing `signoff run signoff/masirah_ere_eco.toml --only
-  design,bench,coverage,mutants` (bench 12 of 12 runs, coverage 100%, mutants 30 of 30, control 17 of 20);
-  the patch script, which finds 131 changed registers on generic netlists and copies 1,011 cells into the
-  database, sweeping 444, with sign-off's equivalence, structure and crossings checks passing on the
-  patched database before placement; the ECO's sign-off configuration with the locked limits, a frozen table and its
-  own goals; standalone SDC views and their check, run on the base's database; a clean rebuild of the base,
-  byte for byte equal to run "Release 1.1 run" up to global route.
-- Open: the ECO's routing. Four trials with the patch placed at its connections' means were stopped
-  without converging (the best went from 14,474 to 2,973 violations over six iterations, every one of the
-  last in bank 3's channel). A fifth, with the patch spread by the global placer, went from 12,992 to 140 in
-  nine iterations and was still routing when the session's work ended; the base's own ECO went from 2,780 to 0 in five.
-- Open: setup on the counters. In the trials the rebuild counter missed by 33.6 to 63.4 ps after the
-  first repair, since the rebuild decision ran from the request registers, which lie across the strip,
-  into the 32-bit increment in one cycle. The RTL patch now registers the rebuild event at the edge that
-  loads the request registers, so the count still moves at H+1; it passes the function checks and the
-  equivalence of its patched database, and with the patch spread by the global placer the first repair
-  closes setup (+3.6 ps) and hold (+6.0 ps) on placement estimates.
-- Next: let the fifth trial's routing finish (or hang fewer new flops on far clock leaves), then the second
-  round, fill, views, the ECO's sign-off and a development `make signoff SIGNOFF_FLAGS=--record`, then the
-  release run from a clean checkout.
-- Not run: the ECO's fill, final database, GDS, views and sign-off, the own checks and fault runs on its
-  database, `make signoff` with the ECO, and the release run from a clean checkout.
+  design,bench,coverage,mutants` (bench 16 of 16 items, coverage 100%, mutants 30 of 30, control 17 of 20);
+  the patch (132 changed registers, 106 new flops, 1,068 cells added and 444 swept, 24 chains of 392 to 400
+  flops); the ECO's sign-off configuration with the locked limits, a frozen table and its own goals; the
+  standalone SDC views and their check.
+- Routed: trial 6 of the ECO's routing stage converged in both rounds (first round 1,508 nets, 12,992
+  violations to 0 in 14 iterations; second round 96 nets, 1,084 to 0 in 10), in 144 minutes at 12 threads.
+  Sign-off of that database passed every item but two: `electrical` (10 read-port inputs met the patch's
+  gates ahead of their buffers) and `frozen` (an exception for the fill, which sign-off does not compare).
+  The own checks all passed on it, BIST on its netlist with the counters read included, and every fault
+  run rejected its damaged input. The ECO's timing models were 0 to 147 ps slower at SS on the read ports'
+  setup arcs than release 1.1's.
+- Fixed since: the frozen table drops the fill; a stage on the routed database (`eco/eco_fix.tcl`) moves the
+  ten ports' new loads behind their buffers, and moves the ten new flops whose clock pins read over 50 ps
+  at TT to nearer leaves, since sign-off's clock check then also failed the TT clock-pin slew (69.3 ps
+  against 60 ps on three counter flops). Its result is in the record.
+- `make signoff` now starts the ECO's synthesis beside the base flow and the ECO on the base's final
+  database, and writes views side by side. The run-time estimate from trial 6's stage times is in the plan
+  (section "Run time").
+- Not run: the release run from a clean checkout, and `make signoff` in one piece with the ECO.
 
 ## Release 1.1
 
