@@ -476,3 +476,18 @@ minutes each. The fix stage and the second round are therefore the two levers: t
 the ports' loads behind their buffers and choose clock leaves by their drivers' distance itself, so that
 the fix stage has nothing to do, and a first repair that foresees the detours in the crowded channels
 would spare the second round.
+
+Test
+----
+
+BIST runs March C- on all macros at once at 1.2 GHz. Its multiplexers sit in front of the command and
+write-data registers and its comparators behind the capture registers, so every functional macro pin is
+driven by a register and read into one. Results travel to the register file through pipeline registers.
+The sequencer's command reaches the banks through one register stage; its enable and data bit are
+registered in every bank, in the same cycle, so that no single register drives the write-data selects of
+all banks across the strip.
+
+Scan is full, in 24 chains within 5% of one another in length, swapped and stitched by our own scripts after
+placement, since the flow's scan replacement fails on this kit. A macro is a black box to test, so each
+macro's 138 input nets are folded by XOR trees into eight observation flops beside it. Every capture
+register is a scan flop and so is controllable.
