@@ -263,6 +263,17 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - not routed
      -
      - Counter ECO, first runs
+   * - counter ECO, trial 6: trial 5's flow to the end, then its first sign-off
+     - 172c8b5
+     - ECO final database and views; sign-off failed electrical (port buffers), clocks (TT clock-pin slew
+       69.3 ps) and frozen (fill exception)
+     - +1.1 (final report)
+     - 0
+     - +2.7
+     - 0
+     - 0 (sign-off's checker)
+     - 9,058.5
+     - Counter ECO, first runs
 
 ``runs/signoff.csv`` holds the main figures of run "Release 1.1 run"; ``signoff run --record`` wrote it
 (through ``make signoff SIGNOFF_FLAGS=--record``), and the sign-off's record check compares later runs
