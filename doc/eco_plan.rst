@@ -163,6 +163,9 @@ The counters' request events come from the read ports themselves (``rd0_addr[3:0
 ports' buffers, which sign-off's electrical check rejects (run record "Counter ECO, first runs"). A stage on
 the routed database therefore moves each new load of an input port to the output of that port's buffer
 chain, the net that the release's request registers read, and routes the 20 nets again (``eco/eco_fix.tcl``).
+On trial 6 the move cost the rebuild event's path about 80 ps, which ended 8.5 ps short of setup, since no
+repair follows it. The patch script must therefore take the ports' buffered nets itself, so that the first
+repair times that path, and the fix stage is to be dropped then.
 Fill, the final database, the GDS and the views follow with the base's own scripts.
 
 Frozen design and targets

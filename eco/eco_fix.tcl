@@ -205,7 +205,7 @@ if {$violations > 0} {
 # Extraction runs in a session of its own on a written database (see extract_spef.tcl), and the
 # constraints follow the parasitics, as in the routing stage.
 set database [file rootname $::env(STAGE_OUTPUT)]_extract.odb
-set spef [file rootname $::env(STAGE_OUTPUT)].spef
+set spef [file rootname $::env(STAGE_OUTPUT)]_final.spef
 write_db $database
 exec env EXTRACT_INPUT=$database EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit \
     -threads $::env(THREADS) $::env(FLOW_SCRIPTS)/extract_spef.tcl > [file rootname $spef].log 2>@1

@@ -220,6 +220,52 @@ the port's buffer chain (the net that the request registers read) and routes the
 frozen check leaves fill cells out, so ``FILLER_*`` matched nothing and the frozen table no longer names
 it.
 
+Fix stage on trial 6's database
+-------------------------------
+
+The same sign-off run then failed ``clocks`` as well, once its timing audits ended:
+
+.. code-block:: text
+
+   FAIL  clocks       21 of 24 items passed, 3636 s
+           fail slew/func/TT: 69.289 ps (at most 60), u_counters.read_count1[5]$_SDFF_PP0_/CLK; 3 of 9543 pins over
+
+The three pins are counter flops whose leaves' drivers lay 52 to 72 um away. The rest of that run passed:
+27 checks, with ``slack`` 54 of 54, ``equiv`` 6 of 6, ``routing`` 5 of 5, ``drc`` 3 of 3, ``lvs`` 7 of 7
+and ``goals`` 7 of 7. Its ``--record`` rows were not committed, since the database changes again. The own
+checks on that database all passed (scan shift 24 chains of 392 to 400 flops, four-state, memory margin
+222.1 ps, SLVT 18.8%, utilization 49.49%, port skew 24.3 ps, macro observation 3,036 of 3,036, BIST on the
+netlist 4 of 4 runs with the counters read, views), and every fault run rejected its damaged input.
+
+The fix stage (``eco/eco_fix.tcl``, flow of commit 671deac, 12 threads, 19:30 to 20:26 UTC) took the
+routed database of trial 6:
+
+- It moved 17 new loads of the ten read-port inputs to the outputs of their input buffers.
+- It timed the new flops' clock pins at TT on its own extraction and moved the ten over 50 ps (52.0 to
+  69.3 ps) to leaves of ``clock_tap_bank3_3`` whose drivers lie 1.4 to 6.0 um from them.
+- It routed the 30 changed nets again: 216 violations after the first iteration and none at the end (the
+  DRC report is empty). The line with the violations by iteration was lost, since the stage's timing
+  extraction wrote its log over the stage's own log; the extraction's log has its own name since.
+
+On the stage's extraction the new flops' clock pins read 49.5 ps at most at TT (from 69.3), with no slew
+or capacitance violation and hold at +2.6 ps. Setup failed on two endpoints:
+
+.. code-block:: text
+
+   worst setup slack (ps)   -8.5
+   total negative setup slack (ps)   -9.0
+   setup endpoints failing   2
+
+   rd1_addr[3] (in) -> hold13253 (29.7 ps) -> input6865 (50.3 ps) -> eco_counters_312 ... -> u_counters.rebuild_event_q   -8.5 ps
+   gen_bank[9].u_bank.capture_q[113] -> u_align0.cell_data[113]                                                   -0.5 ps
+
+The first is the price of the move: the rebuild event's compare of the two ports' bank fields now starts
+behind each port's hold and input buffers, about 80 ps later, and no repair runs after the move. The second
+is a path of the release, whose slack fell by about 1.6 ps; its cause was not analysed. So the fix stage's
+database is not signed off, and its views were not committed. The next change moves both fixes into the
+patch script, so that the first repair and routing see them: the cone inputs on input ports join the
+ports' buffered nets there, and the new flops choose their leaves by their drivers' distance.
+
 Base rebuild
 ------------
 
@@ -280,8 +326,7 @@ run with the counter reads printed after each BIST run's results passed design a
 Not run
 -------
 
-- No ECO database was routed, so fill, the final database, the GDS, the ECO's views, its sign-off, the own
-  checks and fault runs on the ECO database, and the standalone SDC check on the ECO views did not run.
-  The SDC writer and its check ran on the base's final database (integration notes).
-- ``make signoff`` with the ECO and the release run from a clean checkout did not run.
-- Gate-level simulation of the counters and the scan shift through the new flops did not run.
+- A sign-off of the fix stage's database (its own extraction shows the setup misses above), its fill,
+  final database and views, and the own checks on it.
+- ``make signoff`` with the ECO in one piece, and the release run from a clean checkout.
+- The patch script's own handling of port inputs and clock leaves, which the fix stage stands in for.

@@ -16,8 +16,9 @@ macros, the 16 um channels between each macro pair, the cell bands south and nor
 
 **Status: release 1.1 (commit cbf011f) is the signed-off block. Release 1.2, which adds three event
 counters to the register map as a functional ECO on release 1.1's routed database, is not made.** The ECO
-has been routed and signed off once in development, with two items failing, both since fixed by a stage
-on the routed database (section "Release 1.2, in progress"). The figures below are release 1.1's.
+has been routed and signed off once in development, with three checks failing; a fix stage on the routed
+database cleared the port-buffer and clock-slew items but missed setup by 8.5 ps (section "Release 1.2, in
+progress"). The figures below are release 1.1's.
 
 Release 1.1: `make signoff SIGNOFF_FLAGS=--record` ran from an empty build at 12 threads in
 one session (run "Release 1.1 run", 4 hours 6 minutes, flow of commit f56ff87; section "Release 1.1"
@@ -181,10 +182,13 @@ been made: the release run from a clean checkout (`make signoff SIGNOFF_FLAGS=--
   The own checks all passed on it, BIST on its netlist with the counters read included, and every fault
   run rejected its damaged input. The ECO's timing models were 0 to 147 ps slower at SS on the read ports'
   setup arcs than release 1.1's.
-- Fixed since: the frozen table drops the fill; a stage on the routed database (`eco/eco_fix.tcl`) moves the
-  ten ports' new loads behind their buffers, and moves the ten new flops whose clock pins read over 50 ps
-  at TT to nearer leaves, since sign-off's clock check then also failed the TT clock-pin slew (69.3 ps
-  against 60 ps on three counter flops). Its result is in the record.
+- The same sign-off also failed `clocks`: three counter flops' clock pins read up to 69.3 ps at TT against
+  60 ps. The frozen table now drops the fill. A stage on the routed database (`eco/eco_fix.tcl`) moved the
+  ten ports' new loads behind their buffers and ten new flops to nearer clock leaves, and routed the 30
+  nets to 0 violations; the clock pins then read 49.5 ps at most, but setup failed by 8.5 ps on the rebuild
+  event's path from `rd1_addr[3]`, which now starts behind the port's two buffers, and by 0.5 ps on a path
+  of the release. That database is not signed off. Next: take the port inputs and the clock leaves into
+  the patch script, so that the first repair and routing see them, and drop the fix stage.
 - `make signoff` now starts the ECO's synthesis beside the base flow and the ECO on the base's final
   database, and writes views side by side. The run-time estimate from trial 6's stage times is in the plan
   (section "Run time").
