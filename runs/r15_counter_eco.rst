@@ -272,8 +272,8 @@ The picture (``eco/picture_data.py`` and ``eco/picture.py``, run by hand on the 
 against release 1.1's final database) marks the 1,123 cells that release 1.1 lacks: 106 new flops, 158
 buffers and 859 logic gates. The tool counted 444 cells of release 1.1 removed, none moved and none
 resized. Most of the patch sits in the north band above banks 2 to 4, where the counters and the read
-multiplexer's new cones lie; the clusters at the west end and south of the parity bank are the register
-file's and the request ports' sides of the patch.
+multiplexer's new cones lie. The clusters at the west end and south of the parity bank were not traced
+to their logic.
 
 Base rebuild
 ------------
