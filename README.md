@@ -132,10 +132,14 @@ timing models are also committed in `views/`; `make views views-commit` renews t
 committed ones equal to the built ones. The integration notes (`doc/integration.rst`) describe each view.
 
 The counter ECO: `make eco` lays out the patched copy (`make eco-src`), synthesises it with the base's
-settings (`make eco-synth`), patches release 1.1's final database and places, repairs, routes, fills and
-streams the result in `build/eco/flow/`; `make eco-views` writes its views, with standalone SDC, into
+settings (`make eco-synth`), patches release 1.1's final database and places, repairs and routes it,
+moves the patch's loads on input ports and its slow clock stubs in a fix stage (`eco/eco_fix.tcl`), fills
+and streams the result in `build/eco/flow/`; `make eco-views` writes its views, with standalone SDC, into
 `build/eco/views/`, and `make eco-views-commit` commits its LEF and Liberty files into `eco/counters/views/`;
-`make eco-frozen-table` writes the sign-off configuration's frozen exceptions from the patch report. `make
+`make eco-frozen-table` writes the sign-off configuration's frozen exceptions from the patch report,
+`make eco-picture` draws the new cells, and `make eco-compare-views` compares the timing models with release
+1.1's. Every stage must run at the thread count of the base's build, since the stage stamps hold it and
+another count rebuilds the base. `make
 signoff` builds the base, then the ECO beside the base's sign-off, then signs off the ECO with
 `signoff/masirah_ere_eco.toml` and runs the own checks and fault runs on its database.
 
