@@ -80,27 +80,16 @@ $(ECO_FLOW)/eco_1_patch.spef: $(FLOW_BUILD)/final.odb $(ECO_FLOW)/patch.json eco
 # PLACE, REPAIR AND ROUTE
 ECO_STAGE_ENV := $(STAGE_ENV) $(ROUTED_ENV)
 $(ECO_FLOW)/eco_2_route.odb: $(ECO_FLOW)/eco_1_patch.odb $(ECO_FLOW)/eco_1_patch.spef eco/eco_route.tcl \
-		$(LATE_INPUTS)
+		eco/filter_spef.py $(LATE_INPUTS)
 	@start=$$(date +%s); \
 	$(ECO_STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ ECO_REPORT=$(ECO_FLOW)/patch.json ECO_SPEF=$(ECO_FLOW)/eco_1_patch.spef \
 		openroad -no_init -no_splash -exit -threads $(THREADS) eco/eco_route.tcl \
 		> $(ECO_FLOW)/eco_2_route.log 2>&1 || { tail -20 $(ECO_FLOW)/eco_2_route.log; exit 1; }; \
 	echo "eco_2_route $$(( $$(date +%s) - start )) s at $(THREADS) threads, ended $$(date -u +%FT%TZ)" >> $(ECO_FLOW)/stage_times.txt
 
-# PORT BUFFERS AND CLOCK STUBS
-# The patch's loads on input ports move behind the ports' buffers, new flops with a slow clock pin move
-# to a nearer leaf, and the nets that changed are routed again.
-$(ECO_FLOW)/eco_2_fix.odb: $(ECO_FLOW)/eco_2_route.odb eco/eco_fix.tcl eco/clock_slew.tcl $(LATE_INPUTS)
-	@start=$$(date +%s); \
-	$(ECO_STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ ECO_REPORT=$(ECO_FLOW)/patch.json \
-		openroad -no_init -no_splash -exit -threads $(THREADS) eco/eco_fix.tcl \
-		> $(ECO_FLOW)/eco_2_fix.log 2>&1 || { tail -20 $(ECO_FLOW)/eco_2_fix.log; exit 1; }; \
-	echo "eco_2_fix $$(( $$(date +%s) - start )) s at $(THREADS) threads, ended $$(date -u +%FT%TZ)" >> $(ECO_FLOW)/stage_times.txt
-	grep -a "^eco " $(ECO_FLOW)/eco_2_fix.log
-
 # FILL, FINAL DATABASE AND GDS
 # The base's own fill and final scripts.
-$(ECO_FLOW)/eco_3_fill.odb: $(ECO_FLOW)/eco_2_fix.odb $(FLOW_SCRIPTS)/fill.tcl
+$(ECO_FLOW)/eco_3_fill.odb: $(ECO_FLOW)/eco_2_route.odb $(FLOW_SCRIPTS)/fill.tcl
 	$(STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ openroad -no_init -no_splash -exit -threads $(THREADS) \
 		$(FLOW_SCRIPTS)/fill.tcl > $(ECO_FLOW)/eco_3_fill.log 2>&1 || { tail -20 $(ECO_FLOW)/eco_3_fill.log; exit 1; }
 

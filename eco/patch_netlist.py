@@ -241,6 +241,7 @@ release_pins = {net.getName(): pin_set(net) for net in block.getNets() if not ne
 touched_nets = set()
 added = []
 net_map = {}
+port_taps = {}                   # buffered nets of input ports that the cones read, by port
 serial = [0]
 
 
@@ -263,7 +264,15 @@ def database_net(net):
         bterm = block.findBTerm(bits[0])
         if bterm is None or bterm.getNet() is None:
             sys.exit(f"eco patch: no port {bits[0]} in the database")
-        result = bterm.getNet()
+        # An input port keeps its buffer as the net's only load: the new gates join the output of the
+        # port's first buffer, the earliest buffered copy of the input.
+        loads = [iterm for iterm in bterm.getNet().getITerms() if iterm.isInputSignal()]
+        if len(loads) != 1 or not re.match(r"^(BUF|HB)", loads[0].getInst().getMaster().getName()):
+            sys.exit(f"eco patch: input {bits[0]} has no single port buffer")
+        result = loads[0].getInst().findITerm("Y").getNet()
+        if result is None:
+            sys.exit(f"eco patch: the port buffer of {bits[0]} drives no net")
+        port_taps[result.getName()] = bits[0]
     else:
         instance, pin = drivers[0]
         if instance in cone_seen or instance in new_registers:
@@ -585,14 +594,19 @@ def buffer_tree(root):
 
 def nearest_tap(root, x, y):
     """The net of the root's buffer tree that is cheapest to join at (x, y): its pins' span, which is
-    routed again, and the distance to its nearest pin."""
+    routed again, and the distance to its nearest pin. A port's own net is never joined, so that the
+    port keeps its buffer as its only load."""
     best = None
     for net in buffer_tree(root):
+        if net.getBTerms():
+            continue
         pins = [centre(iterm.getInst()) for iterm in net.getITerms()]
         near = min(abs(px - x) + abs(py - y) for px, py in pins)
         cost = span(net) + near
         if best is None or cost < best[0]:
             best = (cost, net)
+    if best is None:
+        sys.exit(f"eco patch: the buffer tree of {root.getName()} has no net but a port's")
     return best[1]
 
 
@@ -663,6 +677,8 @@ for inst in added:
         net = iterm.getNet()
         if net is None or not iterm.isInputSignal() or iterm.getMTerm().getName() in ("CLK", "SE", "SI"):
             continue
+        if net.getName() in port_taps:
+            continue
         drivers = [other for other in net.getITerms() if other.isOutputSignal()]
         if len(drivers) != 1 or drivers[0].getInst().getName() in placed:
             continue
@@ -683,6 +699,12 @@ for inst in added:
             touched_nets.add(tap.getName())
             retapped += 1
 print(f"eco patch: {retapped} cone inputs moved to a nearer net of their register's buffer tree")
+for tap, port in sorted(port_taps.items(), key=lambda item: item[1]):
+    port_net = block.findBTerm(port).getNet()
+    loads = [iterm for iterm in port_net.getITerms() if iterm.isInputSignal()]
+    if len(loads) != 1 or loads[0].getInst().getName() in placed:
+        sys.exit(f"eco patch: input {port} lost its single port buffer")
+    print(f"eco patch: the cones read input {port} at {tap}, behind {loads[0].getInst().getName()}")
 
 lengths = [chain_length[c] + chain_added[c] for c in range(chains)]
 print(f"eco patch: chains after the patch {min(lengths)} to {max(lengths)} flops, "
@@ -703,6 +725,7 @@ with open(args.report, "w") as report:
         "added_masters": dict(collections.Counter(inst.getMaster().getName() for inst in added)),
         "removed": [{"name": name, "master": master} for name, master in removed],
         "touched_nets": sorted(touched_nets),
+        "port_taps": port_taps,
         "hookups": hookups,
         "chain_lengths": lengths,
     }, report, indent=1)
