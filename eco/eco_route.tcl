@@ -107,6 +107,27 @@ foreach inst $fixed {
 foreach blockage $channel_blockages {
     odb::dbBlockage_destroy $blockage
 }
+
+# A new flop that captures a port path goes beside the gate that drives its D before it is legalised,
+# since the spread places it on the wire between that gate and its loads, and the port path has the
+# cycle less the input budget (ECO plan, section "Placing the patch").
+foreach name [dict get $patch port_flops] {
+    set flop [$block findInst [string map {[ \\[ ] \\]} $name]]
+    set driver "NULL"
+    foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        error "eco patch: the D input of $name has no driver"
+    }
+    lassign [$driver getLocation] x y
+    lassign [$flop getLocation] old_x old_y
+    $flop setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+    puts [format "eco patch: %s moved %.1f um to the gate that drives its D, %s" $name \
+        [expr {(abs($x - $old_x) + abs($y - $old_y)) / double([$block getDbUnitsPerMicron])}] [$driver getName]]
+}
 place_new_cells patch
 
 # CLOCK LEAVES BY PLACE

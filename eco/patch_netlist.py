@@ -226,6 +226,29 @@ for instance, pin in changed:
 for port in changed_outputs:
     collect(eco.net_of_port(port))
 
+# PORT FLOPS
+# A new flop whose D cone reads an input port captures a port path, which has the cycle less the input
+# budget. The rebuild event's flop is one: placed at the mean of its connections, the counter gates that
+# it feeds drew it into the band north of the macro row, while its compare gates stayed beside the read
+# ports on the south edge, and the path then missed setup by 127 ps after slew repair (trial 8, stopped).
+# Such a flop is placed beside the gate that drives its D, and its own output, a whole cycle to the
+# counter, crosses the row instead.
+def reads_input_port(net, seen):
+    drivers = eco.drivers.get(net, [])
+    if not drivers:
+        return net in eco.port_nets
+    instance = drivers[0][0]
+    if is_boundary(eco.master(instance)) or instance in seen:
+        return False
+    seen.add(instance)
+    master, pins = eco.instances[instance]
+    return any(reads_input_port(input_net, seen) for name, input_net in pins.items()
+               if directions[master].get(name.split("[")[0]) == "input")
+
+
+port_flops = sorted(name for name in new_registers if reads_input_port(eco.pin_net(name, "D"), set()))
+print(f"eco patch: {len(port_flops)} new flops capture a port path: {port_flops}")
+
 print(f"eco patch: {len(new_registers)} new registers, {len(changed)} changed register inputs, "
       f"{len(changed_outputs)} changed outputs, "
       f"{len(cone)} cone cells, {len(leaves)} cone inputs")
@@ -387,11 +410,14 @@ def centre(inst):
 
 
 neighbours = {}
+port_flop_names = {database_name(name) for name in port_flops}
 for inst in added:
     others = []
     for iterm in inst.getITerms():
         net = iterm.getNet()
         if net is None or net.isSpecial() or iterm.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        if inst.getName() in port_flop_names and iterm.getMTerm().getName() != "D":
             continue
         if len(net.getITerms()) > 64:
             continue
@@ -726,6 +752,7 @@ with open(args.report, "w") as report:
         "removed": [{"name": name, "master": master} for name, master in removed],
         "touched_nets": sorted(touched_nets),
         "port_taps": port_taps,
+        "port_flops": port_flops,
         "hookups": hookups,
         "chain_lengths": lengths,
     }, report, indent=1)
