@@ -332,3 +332,44 @@ and no 32-bit read can tear. Its findings:
        accepted requests and the request ports' bank fields, so the count still moves at H+1 and the
        specification stands. The port events equal ``request_valid_q`` and merge into it.
      - bench and equivalence on the patched copy; the ECO's slack once it is routed
+   * - R35
+     - New gates on the read ports ahead of their buffers
+     - The rebuild compare and the accept terms read ``rd0_addr[3:0]``, ``rd1_addr[3:0]``, ``rd0_valid`` and
+       ``rd1_valid``, and the first patch joined its gates to those ports' own nets, so ten ports met logic
+       with no buffer between (sign-off's electrical check on trial 6). Moved after routing behind the
+       buffers' chains with no repair after the move, the rebuild path missed setup by 8.5 ps.
+     - serious
+     - The patch joins each such cone input to the output of the port's first buffer, and the first repair
+       times the path.
+     - patch log (ten ports and their taps); sign-off's electrical and slack items on the ECO database
+   * - R36
+     - Clock stubs chosen before the spread
+     - The patch hung each new flop on the leaf of its nearest flop at the patch's places, and the spread moved
+       the new cells a median 22 um. On trial 6 the leaves' drivers lay up to 75 um from the new flops, and
+       three clock pins read 60.2 to 69.3 ps at TT against 60.
+     - serious
+     - After legalisation the routing stage hangs each new ``clk`` flop on the leaf whose driver is nearest,
+       four new flops a leaf at most; a leaf of the patch that keeps no new flop keeps its release wires.
+     - the routing stage's leaf list; sign-off's clocks item on the ECO database
+   * - R37
+     - The rebuild event's flop across the macro row
+     - Placed at the mean of all its connections, ``rebuild_event_q`` went to the north band with the
+       counter gates that it feeds, 110 um from its compare gates beside the read ports on the south edge, and
+       its port path, which has the cycle less the 375 ps input budget, missed setup by 127 ps after the first
+       slew repair (trial 8, stopped).
+     - serious
+     - A new flop whose D cone reads an input port is placed beside the gate that drives its D; its own
+       output, with a whole cycle to the counter, crosses the row.
+     - the routing stage's log on trial 9 (no setup miss in the first repair); sign-off's slack item
+   * - R38
+     - The first repair times the patch's nets without wires
+     - The routing stage estimates the patch's nets from placement and then reads the release's extraction,
+       and reading it drops the estimates: a new net that the slew repair does not rebuffer carries its pins'
+       load alone (``eco_counters_net_269``, rebuild_event_q's output, read 5.58 fF of wire before the read
+       and 0.00 after, on trial 9's placement). So the first setup and hold repair is optimistic on the new
+       nets, and the first round's extraction finds what it missed.
+     - minor
+     - Open. The second round repairs on the extraction; writing the estimates to SPEF
+       (``estimate_parasitics -spef_file``) and reading them with the release's would let the first round
+       see the wires.
+     - the first round's extraction and the second round on the run record of the development run

@@ -77,7 +77,7 @@ The synthesised patch:
    * - cells of 1.1 swept as dead
      - 444, the old read multiplexer and decode
    * - nets that the patch touches
-     - 1,905: new nets, nets that gain or lose a pin, and the clock, scan enable and scan input nets of the
+     - 1,907: new nets, nets that gain or lose a pin, and the clock, scan enable and scan input nets of the
        flops that the new ones join
 
 The figures are the patch script's own (``build/eco/flow/eco_1_patch.log``), and they follow from the
@@ -95,6 +95,16 @@ LOCKED. Placed at the means of their connections alone, the patch's cells gather
 3, where release 1.1 put much of the register file's read path, and no trial routing converged there
 (run record "Counter ECO, first runs").
 
+A new flop whose D cone reads an input port captures a port path, which has the cycle less the input
+budget (375 ps of 833 at ``rd0_addr`` and ``rd1_addr``). The patch finds one, ``rebuild_event_q``, places it
+at the mean of its D driver alone, and the routing stage moves it beside the gate that drives its D after
+the spread and before legalisation. The read ports lie on the south edge, their compare gates beside them,
+and the request registers and the counters in the band north of the macro row. At the mean of all its
+connections the flop went north with the counter gates that it feeds, and the path then crossed the row
+behind four wire buffers and missed setup by 127 ps after the first slew repair (trial 8, stopped). Beside
+its D driver the crossing is on its own output, which has a whole cycle to the counter; on trial 9's
+placement the first repair then found no setup miss.
+
 A cone input that a register of the release drives joins the net of that register's buffer tree that is
 cheapest to reroute near the new cell (the span of its pins plus the distance to its nearest pin),
 instead of the register's own net. On the request registers the own net is the root of the broadcast
@@ -103,24 +113,30 @@ along the strip, which would otherwise be routed again.
 Clock leaves
 ------------
 
-The new flops are not given a tree of their own. Each hangs on the leaf of the nearest flop of its clock
-that sits on a tree leaf (a net of the tree builder, ``clknet_*``) reaching its clock port through buffers
-alone, so never behind a clock gate or a port register's delay buffers. A leaf takes two new flops at
-most.
+The new flops are not given a tree of their own. The patch first hangs each on the leaf of the nearest
+flop of its clock that sits on a tree leaf (a net of the tree builder, ``clknet_*``) reaching its clock
+port through buffers alone, so never behind a clock gate or a port register's delay buffers, two new
+flops a leaf at most. Those places are the patch's means, and the global placer's spread then moves the
+new cells a median 22 um (trial 6). On trial 6's routed database the chosen leaves' drivers lay a median
+35 um and at most 75 um from the new flops, and three clock pins read 60.2 to 69.3 ps at TT, where
+sign-off allows 60 (release 1.1 read 35 ps or less); those three lay 52 to 72 um from their drivers.
 
-A new flop's arrival is its leaf's plus the wire of its own stub. The counters are not port registers, so
-the 30 ps port budget does not apply to them, and ``rdata`` and the clear pulse keep the leaves of the
-``axi_clk`` domain. Two more clock pins of a SDFHx1 (about 0.6 fF each) add a few percent to a leaf's load.
-The stubs are longer than that argument wants: with two new flops a leaf, the 96 counter flops need 48
-leaves, and the chosen leaf's nearest flop lies a median 34 um and at most 102 um from the new flop's
-place, so the stubs add wire to their leaves and skew to the counters' own paths. The ECO's repair and its
-extraction after routing time both, and sign-off judges the clock-pin slew at TT (60 ps; release 1.1 read
-35 ps or less). On the first routed database three new flops read 60.2 to 69.3 ps there, on leaves whose
-drivers lay 52 to 72 um away. The stage that follows the routing (``eco/eco_fix.tcl``) therefore times the
-new flops' clock pins at TT on its own extraction, and moves each one over 50 ps, which leaves 10 ps to the
-limit, to the leaf whose driver is nearest to it, among the leaves that reach the clock port through
-buffers alone. The moved flops' old and new leaves are routed again with the port nets. Hanging more new
-flops on each of fewer, nearer leaves in the patch itself would shorten the stubs from the start.
+So the routing stage chooses the ``clk`` leaves again once the patch is legalised, before any timing: each
+new ``clk`` flop, in name order, takes the leaf whose driver lies nearest to its legal place, among the
+``clknet_*`` leaves that reach the ``clk`` port through buffers and inverters alone, four new flops a leaf
+at most. Four more clock pins of a SDFHx1 (about 0.6 fF each) on a leaf of a median 9 sinks add load but
+shorten the stubs: on trial 8's placement the 97 ``clk`` flops (the 96 counter flops and
+``rebuild_event_q``) went to 27 leaves whose drivers lie a median 14.5 um and at most 31.8 um away. A leaf
+that the patch chose and that keeps no new flop is the release's leaf again and keeps its wires; the
+leaves that gain a flop lose the release's extraction and are routed with the patch's nets. The stage
+writes each flop's leaf and distance to ``eco_2_route_leaves.txt``.
+
+The ``axi_clk`` flops (``rdata[29:22]`` and ``counter_clear_pulse``) keep the patch's leaves, those of the
+other ``rdata`` flops, since ``rdata`` registers are port registers and their leaves lie inside the port
+window. The counters are not port registers, so the 30 ps port budget does not apply to them;
+``rebuild_event_q`` and the merged request events read the read ports, and sign-off's clock check judges
+their arrivals against the port window. A new flop's arrival is its leaf's plus its stub, and the ECO's
+repair and its extraction after routing time both.
 
 Scan
 ----
@@ -159,13 +175,13 @@ The routed result is then extracted and timed like sign-off. Where that shows a 
 the broadcast to the banks, are timed there too (design review R29).
 
 The counters' request events come from the read ports themselves (``rd0_addr[3:0]``, ``rd1_addr[3:0]``,
-``rd0_valid``, ``rd1_valid``), and the patch joins their new gates to those ports' own nets, in front of the
-ports' buffers, which sign-off's electrical check rejects (run record "Counter ECO, first runs"). A stage on
-the routed database therefore moves each new load of an input port to the output of that port's buffer
-chain, the net that the release's request registers read, and routes the 20 nets again (``eco/eco_fix.tcl``).
-On trial 6 the move cost the rebuild event's path about 80 ps, which ended 8.5 ps short of setup, since no
-repair follows it. The patch script must therefore take the ports' buffered nets itself, so that the first
-repair times that path, and the fix stage is to be dropped then.
+``rd0_valid``, ``rd1_valid``). Joined to those ports' own nets, in front of the ports' buffers, the new gates
+failed sign-off's electrical check on trial 6, and moved behind the buffers' chains after routing, with no
+repair after the move, the rebuild event's path from ``rd1_addr[3]`` missed setup by 8.5 ps (run record
+"Counter ECO, first runs"). The patch therefore joins each such cone input to the output of the port's
+first buffer (a hold buffer or the input buffer), the earliest buffered copy of the input, so the port
+keeps its buffer as its only load and the first repair times the path. Those nets are left out of the
+retapping above.
 Fill, the final database, the GDS and the views follow with the base's own scripts.
 
 Frozen design and targets
@@ -197,8 +213,8 @@ which leaves room for the repair's buffers and no room for a second implementati
      - 0 outside the exceptions
      - 0
    * - ``nets_rerouted``
-     - 1,905
-     - at most 3,810
+     - 1,907
+     - at most 3,814
 
 Everything else is judged at the base's limits: setup and hold in every mode and corner, slew and
 capacitance, routing, DRC, LVS, IR drop, throughput, latency, die area, and equivalence of the final

@@ -14,4 +14,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3810
+max = 3814
