@@ -432,50 +432,45 @@ Each stage appends its wall time to ``build/flow/stage_times.txt``.
 Release 1.2 adds the counter ECO to the same run (ECO plan). The ECO's synthesis runs beside the base's
 flow, the rest of the ECO starts on the base's final database, beside the base's GDS, views, sign-off, own
 checks and fault runs, and the ECO's own sign-off, checks and fault runs follow it. The ECO's stages, with
-the times of trial 6 and its fix stage at 12 threads (run record "Counter ECO, first runs"):
+the times of the development run (trial 9, 12 threads, run record "Counter ECO, development run"; the
+synthesis and generic netlists from trial 6, run record "Counter ECO, first runs"):
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - trial 6
+     - development run
      - budget, 12 threads
    * - synthesis of the patched copy
-     - 2.4 min at 4 threads, beside the base's flow
+     - 2.4 min at 4 threads, beside the base's flow (trial 6)
      - 3 min
    * - generic netlists, patch and filtered SPEF
-     - 1.5 min
+     - 1.5 min (trial 6; the patch 0.5 min)
      - 2 min
-   * - placement, repair, first routing and its extraction
-     - 88 min (16 to the router, 66 routing, 6 extraction)
-     - 60 min
+   * - placement, leaves, first repair, first routing and its extraction
+     - 81 min (10 to the router, 59 routing, 12 extraction and timing)
+     - 85 min
    * - second round, where the first's extraction needs it
-     - 56 min
-     - 30 min
-   * - port loads and clock stubs, routed again
-     - about 60 min, beside the first sign-off's runs
-     - none
+     - 35 min (two hold misses)
+     - 40 min
    * - fill, final report, GDS
+     - 6 min
      - 8 min
-     - 8 min
-   * - views with standalone SDC
-     - 32 min one after another (each SDC and its check about 9 min)
-     - 15 min side by side
-   * - sign-off, own checks and fault runs of the ECO
-     - 61 min side by side, beside the routing of the fix stage
-     - 45 min
+   * - views with standalone SDC, side by side
+     - 13 min
+     - 15 min
+   * - sign-off, own checks and fault runs of the ECO, side by side
+     - 63 min (00:57 to 02:00 UTC, beside a CI run)
+     - 60 min
    * - ECO in all, after the base's final database
-     - about 305 min
-     - 163 min
+     - about 200 min (patch to views 136, then sign-off 63)
+     - 210 min
 
-With the base's flow at 72 minutes to its final database (run "Release 1.1 run" as repeated for this issue
-took 82 minutes for flow and views), the run takes about 6 hours on trial 6's times, over the 5 hours.
-Every detailed routing costs about 20 minutes for its first iteration and 14 for its second, whatever
-the change, and the router's single-threaded "guides tiles" passes below 100 violations add up to 15
-minutes each. The fix stage and the second round are therefore the two levers: the patch script can take
-the ports' loads behind their buffers and choose clock leaves by their drivers' distance itself, so that
-the fix stage has nothing to do, and a first repair that foresees the detours in the crowded channels
-would spare the second round.
+With the base's flow at 72 minutes to its final database, the budget comes to 282 minutes, 4 hours 42
+minutes, against the 5 hours, and the development run's times to about 272; the release run measures it. Every detailed routing costs at least 20
+minutes for its first iteration, whatever the change, so the second round, which ran here for two hold
+endpoints, is the one lever left: a first repair that sees the patch's wires (design review R38) might
+spare it.
 
 Test
 ----

@@ -274,6 +274,27 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - 0 (sign-off's checker)
      - 9,058.5
      - Counter ECO, first runs
+   * - counter ECO, trial 8: port taps and clock leaves in the flow
+     - 770e6db
+     - ECO first detailed routing, stopped: the rebuild event's port path missed setup after the first
+       repair
+     - -35.7 (placement estimate)
+     - -35.7
+     - +5.1
+     - 0
+     - not routed
+     -
+     - Counter ECO, development run
+   * - counter ECO, trial 9: the development run, rebuild event's flop beside its compare gates
+     - 91f61ed
+     - ECO final database and views; development sign-off SIGNOFF PASS (30 passed)
+     - +5.4 (final report)
+     - 0
+     - +3.0
+     - 0
+     - 0 (sign-off's checker)
+     - 9,060.0
+     - Counter ECO, development run
 
 ``runs/signoff.csv`` holds the main figures of run "Release 1.1 run"; ``signoff run --record`` wrote it
 (through ``make signoff SIGNOFF_FLAGS=--record``), and the sign-off's record check compares later runs

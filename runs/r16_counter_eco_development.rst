@@ -160,3 +160,89 @@ release 1.1's: 1,143 new cells (106 flops, 178 buffers, 859 logic gates); 444 ce
 removed, 0 moved and 0 resized. The counters and the read multiplexer's new cones sit in the north band
 above banks 2 to 4; the rebuild compare and ``rebuild_event_q`` sit south of the parity bank beside the
 read ports; the cluster at the west end of the north band was not traced to its logic.
+
+Development sign-off
+--------------------
+
+The views were committed first (``make eco-views-commit``, commit 13eabdd), then ``signoff run
+signoff/masirah_ere_eco.toml --out build/signoff-eco --record`` ran on the final database from 00:57:48 to
+02:00:23 UTC on 2026-12-27, beside the ECO's own checks and fault runs and a CI run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 4 s
+   PASS  rebuilt      4 of 4 items passed, 7 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 107 s
+   PASS  structure    7 of 7 items passed, 130 s
+   PASS  design       14 of 14 items passed, 158 s
+   PASS  bench        16 of 16 items passed, 272 s
+   PASS  coverage     3 of 3 items passed, 280 s
+   PASS  placement    4 of 4 items passed, 449 s
+   PASS  grid         7 of 7 items passed, 496 s
+   PASS  crossings    8 of 8 items passed, 534 s
+   PASS  frozen       7 of 7 items passed, 598 s
+   PASS  parasitics   3 of 3 items passed, 632 s
+   PASS  electrical   19 of 19 items passed, 636 s
+   PASS  equiv        6 of 6 items passed, 637 s
+   PASS  macros       7 of 7 items passed, 638 s
+   PASS  corners      14 of 14 items passed, 640 s
+   PASS  slack        54 of 54 items passed, 641 s
+   PASS  gatesim      24 of 24 items passed, 684 s
+   PASS  mutants      2 of 2 items passed, 753 s
+   PASS  lvs          7 of 7 items passed, 901 s
+   PASS  power        4 of 4 items passed, 954 s
+   PASS  rtl          7 of 7 items passed, 1151 s
+   PASS  routing      5 of 5 items passed, 1541 s
+   PASS  ir           2 of 2 items passed, 1634 s
+   PASS  drc          3 of 3 items passed, 2119 s
+   PASS  exceptions   3 of 3 items passed, 3727 s
+   PASS  clocks       24 of 24 items passed, 3728 s
+   PASS  constrained  26 of 26 items passed, 3729 s
+   PASS  sdc          30 of 30 items passed, 3742 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS masirah_ere_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The frozen check's figures: ``cells_added`` 1,143 (at most 2,136), ``cells_removed`` 444 (at most 888),
+``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 2,914 (at most 3,814); ports, pins, pin order,
+outline, placement and clock tree show no change outside the listed exceptions, and every exception
+matches a change. The clocks check read 48.1 ps of clock-pin slew at TT at most
+(``u_counters.rebuild_count[6]``, against 60; trial 6 read 69.3) and port skew 23.4 ps in ``func`` at SS
+(at most 41.7). The record rows that ``--record`` wrote are the ``masirah_ere_eco`` rows of
+``runs/signoff.csv``: setup +5.398 ps, hold +3.016 ps, cell area 9,060.04 um2, power 181.133 mW, wire
+length 1.08533e6 um.
+
+The own checks on the ECO's database, netlist and views (``make own-checks`` with the ECO's inputs), all
+passing:
+
+.. code-block:: text
+
+   PASS scan_shift 24 of 24 chains shift, 392 to 400 flops (2.0% apart, limit 5%)
+   PASS four_state 0 unknown control output values after both resets at 4 cycles
+   PASS memory_margin worst slack 222.2 ps into macro inputs, 558.6 ps from read data, limit 83.3 ps, 0 pins under it
+   PASS slvt SLVT 18.8% of 63385 standard cells, limit 25%
+   PASS utilization starting utilization 47.34% (set 48.0%, target 48 +/- 1), now 49.49%
+   PASS port_skew worst port register 23.4 ps from its clock's mean in func and bist, limit 30 ps, at gen_bank[1].u_bank.gen_cell_data.write_data_q[168]$_DFF_P_ (func, slow)
+   PASS macro_observe 3036 of 3036 macro input pins observed at their own net, 0 observation outputs read outside scan
+   PASS bist_netlist 4 of 4 BIST runs pass on the netlist at 0.8333 ns, 22 macros and the event counters read over AXI4-Lite, 3 injected faults read back at their first failing row, runs of 2582 and 2584 cycles
+   PASS views 0 disagreements on 3315 signal pins in the LEF (602.208 x 140.400 um), 3 Liberty files (clk latency 347.1, 280.9, 246.0 ps at ss, tt, ff) and 2 netlists
+
+Every fault run (``make check-own-faults`` on the ECO's inputs, and ``make check-eco-sdc-fault``) rejected
+its damaged input.
+
+CI
+--
+
+A clean clone of commit 13eabdd with an empty HOME ran ``.ci/run`` to exit 0 in 2,368 s (39.5 minutes),
+beside the development sign-off above; the commits after it change the README, the records, the plan and
+``runs/signoff.csv`` only.
+
+Not run
+-------
+
+- The release run from a clean checkout (``make signoff SIGNOFF_FLAGS=--release``), and ``make signoff``
+  with the ECO in one piece.
+- A first repair that sees the patch's wires (design review R38).

@@ -15,10 +15,10 @@ macros, the 16 um channels between each macro pair, the cell bands south and nor
 `clk` trunk with its column, tap and macro buffers in red. `make readme-image` draws it.
 
 **Status: release 1.1 (commit cbf011f) is the signed-off block. Release 1.2, which adds three event
-counters to the register map as a functional ECO on release 1.1's routed database, is not made.** The ECO
-has been routed and signed off once in development, with three checks failing; a fix stage on the routed
-database cleared the port-buffer and clock-slew items but missed setup by 8.5 ps (section "Release 1.2, in
-progress"). The figures below are release 1.1's.
+counters to the register map as a functional ECO on release 1.1's routed database, is not made.** Its
+development run (trial 9, flow of commit 91f61ed) routed the ECO and gave `SIGNOFF PASS masirah_ere_eco: 30
+passed` on the ECO's configuration, with every own check passing and every fault run rejecting its damaged input; its views and `runs/signoff.csv` rows are committed. The release run from a clean checkout
+has not run (section "Release 1.2, in progress"). The figures below are release 1.1's.
 
 Release 1.1: `make signoff SIGNOFF_FLAGS=--record` ran from an empty build at 12 threads in
 one session (run "Release 1.1 run", 4 hours 6 minutes, flow of commit f56ff87; section "Release 1.1"
@@ -132,9 +132,8 @@ timing models are also committed in `views/`; `make views views-commit` renews t
 committed ones equal to the built ones. The integration notes (`doc/integration.rst`) describe each view.
 
 The counter ECO: `make eco` lays out the patched copy (`make eco-src`), synthesises it with the base's
-settings (`make eco-synth`), patches release 1.1's final database and places, repairs and routes it,
-moves the patch's loads on input ports and its slow clock stubs in a fix stage (`eco/eco_fix.tcl`), fills
-and streams the result in `build/eco/flow/`; `make eco-views` writes its views, with standalone SDC, into
+settings (`make eco-synth`), patches release 1.1's final database and places, repairs and routes it in
+one or two rounds (`eco/eco_route.tcl`), fills and streams the result in `build/eco/flow/`; `make eco-views` writes its views, with standalone SDC, into
 `build/eco/views/`, and `make eco-views-commit` commits its LEF and Liberty files into `eco/counters/views/`;
 `make eco-frozen-table` writes the sign-off configuration's frozen exceptions from the patch report,
 `make eco-picture` draws the new cells, and `make eco-compare-views` compares the timing models with release
@@ -170,33 +169,55 @@ size the grid), `make bump-sites`, `make hold-classes`, `make hold-path`, `make 
 Release 1.2 adds `COUNTER_CTRL`, `READ_COUNT0`, `READ_COUNT1` and `REBUILD_COUNT` (interface specification,
 section "Event counters") as a functional ECO on release 1.1's final database (ECO plan). The base's RTL,
 constraints, testbench, model and flow stay as they are; every change to them is a patch in `eco/counters/`,
-applied to a copy in `build/eco/src/`. The record is `runs/r15_counter_eco.rst`. No release commit has
-been made: the release run from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) has not run.
+applied to a copy in `build/eco/src/`. The records are `runs/r15_counter_eco.rst` (first runs) and
+`runs/r16_counter_eco_development.rst` (development run). No release commit has been made: the release
+run from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) has not run.
 
 - Done: the register map change specified and reviewed (design review R24 to R34); the RTL, testbench and
-  model patches, with the patched copy passing `signoff run signoff/masirah_ere_eco.toml --only
-  design,bench,coverage,mutants` (bench 16 of 16 items, coverage 100%, mutants 30 of 30, control 17 of 20);
-  the patch (132 changed registers, 106 new flops, 1,068 cells added and 444 swept, 24 chains of 392 to 400
-  flops); the ECO's sign-off configuration with the locked limits, a frozen table and its own goals; the
-  standalone SDC views and their check.
-- Routed: trial 6 of the ECO's routing stage converged in both rounds (first round 1,508 nets, 12,992
-  violations to 0 in 14 iterations; second round 96 nets, 1,084 to 0 in 10), in 144 minutes at 12 threads.
-  Sign-off of that database passed every item but two: `electrical` (10 read-port inputs met the patch's
-  gates ahead of their buffers) and `frozen` (an exception for the fill, which sign-off does not compare).
-  The own checks all passed on it, BIST on its netlist with the counters read included, and every fault
-  run rejected its damaged input. The ECO's timing models were 0 to 147 ps slower at SS on the read ports'
-  setup arcs than release 1.1's.
-- The same sign-off also failed `clocks`: three counter flops' clock pins read up to 69.3 ps at TT against
-  60 ps. The frozen table now drops the fill. A stage on the routed database (`eco/eco_fix.tcl`) moved the
-  ten ports' new loads behind their buffers and ten new flops to nearer clock leaves, and routed the 30
-  nets to 0 violations; the clock pins then read 49.5 ps at most, but setup failed by 8.5 ps on the rebuild
-  event's path from `rd1_addr[3]`, which now starts behind the port's two buffers, and by 0.5 ps on a path
-  of the release. That database is not signed off. Next: take the port inputs and the clock leaves into
-  the patch script, so that the first repair and routing see them, and drop the fix stage.
-- `make signoff` now starts the ECO's synthesis beside the base flow and the ECO on the base's final
-  database, and writes views side by side. The run-time estimate from trial 6's stage times is in the plan
-  (section "Run time").
-- Not run: the release run from a clean checkout, and `make signoff` in one piece with the ECO.
+  model patches, with the patched copy passing the function checks; the patch (132 changed registers, 106
+  new flops, 1,068 cells added and 444 swept, 1,907 nets touched, 24 chains of 392 to 400 flops); the ECO's
+  sign-off configuration with the locked limits, a frozen table and its own goals; the standalone SDC
+  views and their check.
+- Development run (trial 9, flow of commit 91f61ed, 12 threads): the patch joins the read ports' new loads
+  behind the ports' first buffers, the routing stage hangs the new `clk` flops on the leaves with the
+  nearest drivers (97 flops on 28 leaves, drivers at most 35.3 um away) and places the rebuild event's flop
+  beside its compare gates (design review R35 to R37). First round 1,517 nets, 11,267 violations to 0 in 15
+  iterations; its extraction showed two hold misses (-6.4 ps), so a second round routed 25 nets, 299 to 0 in
+  6. Final report: setup +5.4 ps, hold +3.0 ps, no slew or capacitance violation; the routing stage took 117
+  minutes. The LEF equals release 1.1's and the SDC views read back within 0.1 ps. `signoff run
+  signoff/masirah_ere_eco.toml --record` on it (00:57 to 02:00 UTC on 2026-12-27): `SIGNOFF PASS
+  masirah_ere_eco: 30 passed; not applicable: antenna, levels, faults, record`, with frozen 7 of 7 (cells
+  added 1,143, removed 444, resized 0, moved 0, nets rerouted 2,914), clocks 24 of 24 (clock-pin slew 48.1
+  ps at TT at most, port skew 23.4 ps), electrical 19 of 19 and slack 54 of 54. The own checks all passed on
+  the ECO's database (scan shift 24 chains of 392 to 400 flops, BIST on its netlist with the counters read,
+  views among them) and every fault run, the SDC view's included, rejected its damaged input.
+- The timing models against release 1.1's: read-port setup arcs up to 136.6 ps later at SS, hold arcs
+  -35.4 to +20.5 ps, new clock-to-output arcs for `axi_rdata[23,25,27,28,29]` (integration notes, section
+  "Register map change (release 1.2)").
+- Figures where the ECO's development run (trial 9, sign-off and own checks of 2026-12-27) differs from
+  release 1.1's (run "Release 1.1 run"); the release run's will replace them:
+
+  | target | limit | release 1.1 | ECO, development run |
+  |---|---|---|---|
+  | setup slack, SS, extracted | 0 ps | +7.9 ps | +5.4 ps |
+  | hold slack, every corner | 0 ps | +4.3 ps | +3.0 ps |
+  | cells at synthesis | at most 1.5 x the planned cells | 49,234 | 49,735 (patched copy) |
+  | SLVT share | at most 25% | 18.9% of 62,686 cells | 18.8% of 63,385 cells |
+  | utilization after routing | reported | 49.37% | 49.49% |
+  | clock-pin slew, TT | 60 ps | passes | 48.1 ps at most |
+  | scan chains | within 5% | 392 to 394 flops | 392 to 400 flops (2.0% apart) |
+  | memory path margin | 83 ps | 222.1 ps in, 558.8 ps out | 222.2 ps in, 558.6 ps out |
+  | power (estimate) | reported | 181.3 mW | 181.1 mW |
+  | frozen design | ports, pins, pin order, outline, placement, clock tree | (base) | no change outside the exceptions; 1,143 cells added, 444 removed, 0 moved, 0 resized, 2,914 nets rerouted |
+
+- Trial 8 (the first two fixes without the port flop's place) was stopped in its first routing: the
+  rebuild event's flop lay north of the macro row, 110 um from its compare gates, and its port path missed
+  setup by 35.7 ps after the first repair.
+- Weakness (design review R38): the first repair times the patch's new nets without wires, since reading
+  the release's extraction drops the placement estimates; the first round's extraction and the second
+  round catch what it misses, at the cost of a second detailed routing.
+- Not run: the release run from a clean checkout, and `make signoff` in one piece with the ECO. The plan's
+  run-time table puts it at about 4 hours 42 minutes (282 minutes budgeted; the development run's stage times give about 272).
 
 ## Release 1.1
 
