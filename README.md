@@ -216,6 +216,11 @@ run from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) has not run.
 - Weakness (design review R38): the first repair times the patch's new nets without wires, since reading
   the release's extraction drops the placement estimates; the first round's extraction and the second
   round catch what it misses, at the cost of a second detailed routing.
+- Next: the release run, `make signoff SIGNOFF_FLAGS=--release` at 12 threads from a clean checkout
+  beside the shared folder, on an empty build and an otherwise idle machine, on a commit that carries the
+  development run's views and `runs/signoff.csv` rows with no flow change after them (commit 2b84048 or a
+  later one that changes documents only). It needs about 4 hours 42 minutes, so it must start within the
+  first hour or so of a session to end, and have its records committed, inside the session.
 - Not run: the release run from a clean checkout, and `make signoff` in one piece with the ECO. The plan's
   run-time table puts it at about 4 hours 42 minutes (282 minutes budgeted; the development run's stage times give about 272).
 
