@@ -233,12 +233,23 @@ passing:
 Every fault run (``make check-own-faults`` on the ECO's inputs, and ``make check-eco-sdc-fault``) rejected
 its damaged input.
 
+Synthesis from a clean checkout
+-------------------------------
+
+The development run took the patched copy's synthesis and generic netlist from the build of the first
+runs (synthesised at 4 threads on 2026-12-26). In the CI clone of commit 2b84048, ``make
+build/eco/flow/1_synth.v build/eco/flow/generic_eco.json`` at 12 threads synthesised them again (3.4
+minutes). The files differ byte for byte, since the attributes name the clone's source paths; with the
+attributes taken out, which is how the patch script reads the netlist, the mapped netlists are equal
+(sha256 fbc050681e4a3ffa both), and the generic netlists have the same 40,281 cells with the same
+connections and the same 6,353 net names. So the patch's inputs repeat from a clean checkout.
+
 CI
 --
 
 A clean clone of commit 13eabdd with an empty HOME ran ``.ci/run`` to exit 0 in 2,368 s (39.5 minutes),
-beside the development sign-off above; the commits after it change the README, the records, the plan and
-``runs/signoff.csv`` only.
+beside the development sign-off above, and a clean clone of commit 2b84048 ran it to exit 0 in 2,072 s
+(34.5 minutes) on an otherwise idle machine, over the 20 minutes aimed at and within the 180 allowed.
 
 Not run
 -------
