@@ -373,3 +373,14 @@ and no 32-bit read can tear. Its findings:
        (``estimate_parasitics -spef_file``) and reading them with the release's would let the first round
        see the wires.
      - the first round's extraction and the second round on the run record of the development run
+   * - R39
+     - The release run over its 5-hour budget
+     - The plan's run-time estimate for release 1.2 (282 minutes) took the base's flow at 72 minutes to its
+       final database. The release run from an empty build measured 139.8 minutes for the base, and the
+       ECO after it, with its sign-off, kept the development run's chain (two routing rounds, views, then
+       sign-off), so the run came to 5 hours 53 minutes (353 minutes).
+     - serious
+     - Open. The plan's section "Run time" lists where the ECO's time goes and the levers: sparing the
+       second round (R38, or a hold margin on the new flops' inputs) and routing only the changed nets in a
+       session of their own with the other wires held.
+     - stage times of the run record "Release 1.2 run"

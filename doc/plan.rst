@@ -433,44 +433,75 @@ Release 1.2 adds the counter ECO to the same run (ECO plan). The ECO's synthesis
 flow, the rest of the ECO starts on the base's final database, beside the base's GDS, views, sign-off, own
 checks and fault runs, and the ECO's own sign-off, checks and fault runs follow it. The ECO's stages, with
 the times of the development run (trial 9, 12 threads, run record "Counter ECO, development run"; the
-synthesis and generic netlists from trial 6, run record "Counter ECO, first runs"):
+synthesis and generic netlists from trial 6, run record "Counter ECO, first runs") and of the release run
+(run record "Release 1.2 run", 12 threads, from an empty build):
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - development run
+     - release run
      - budget, 12 threads
+   * - the base to its final database
+     - (release 1.1's build)
+     - 139.8 min (03:17:34 to 05:37:24 UTC)
+     - 172 min (table above)
    * - synthesis of the patched copy
      - 2.4 min at 4 threads, beside the base's flow (trial 6)
+     - 2.3 min, beside the base's flow
      - 3 min
    * - generic netlists, patch and filtered SPEF
      - 1.5 min (trial 6; the patch 0.5 min)
+     - generic netlists beside the base's flow; patch 0.4 min
      - 2 min
    * - placement, leaves, first repair, first routing and its extraction
      - 81 min (10 to the router, 59 routing, 12 extraction and timing)
+     - 94 min (12 to the router's global route, 71.8 routing beside the base's sign-off)
      - 85 min
    * - second round, where the first's extraction needs it
      - 35 min (two hold misses)
+     - 42.5 min (the same two misses)
      - 40 min
    * - fill, final report, GDS
      - 6 min
+     - 4.5 min to the final report, GDS beside the views
      - 8 min
    * - views with standalone SDC, side by side
      - 13 min
+     - 11.2 min (GDS and views to 08:10:37)
      - 15 min
    * - sign-off, own checks and fault runs of the ECO, side by side
      - 63 min (00:57 to 02:00 UTC, beside a CI run)
+     - 59.9 minutes (08:10:37 to 09:10:31 UTC, beside the ECO's own checks and fault runs)
      - 60 min
    * - ECO in all, after the base's final database
      - about 200 min (patch to views 136, then sign-off 63)
+     - 213.1 minutes (05:37:24 to 09:10:31 UTC)
      - 210 min
 
-With the base's flow at 72 minutes to its final database, the budget comes to 282 minutes, 4 hours 42
-minutes, against the 5 hours, and the development run's times to about 272; the release run measures it. Every detailed routing costs at least 20
-minutes for its first iteration, whatever the change, so the second round, which ran here for two hold
-endpoints, is the one lever left: a first repair that sees the patch's wires (design review R38) might
-spare it.
+The release run took 5 hours 53 minutes (353 minutes) from an empty build, over the 5 hours. The estimate of 282 minutes
+that this plan gave before it took the base's flow at 72 minutes to its final database, a figure that no
+run on this machine showed: the base took 139.8 minutes in the release run and 166 in run "Release 1.1
+run" (beside a CI run), against a budget of 172. With the base's 140 minutes, the ECO must end its
+sign-off within 160 minutes of the base's final database; it took 213.1 minutes (05:37:24 to 09:10:31 UTC) here and about 200 in
+the development run. Where the time goes, and the levers (design review R39):
+
+- Every detailed routing costs at least 13 minutes for its first iteration, whatever the change (17.2
+  minutes alone, 27.9 beside the base's sign-off), and about 25 more for the long tail. The second round,
+  which ran in both runs for the same two hold endpoints (the rebuild event's port path and one scan
+  input), costs 35 to 43 minutes: a first repair that sees the patch's wires and the new leaves' clock
+  arrivals (design review R38), or a hold margin on the new flops' inputs, might spare it.
+- The base's sign-off, own checks and fault runs run beside the ECO's first routing and slowed it by 13
+  minutes; they cannot move later without lengthening the run.
+- The ECO's sign-off takes about an hour, most of it in its timing items (exceptions, clocks, constrained
+  and sdc end together); it can start only once the ECO's views are written, since its rebuilt item reads
+  them.
+- Even with no second round and no contention the chain comes to about 160 minutes after the base's final
+  database (12 to the router, 59 routing, 12 extraction, 5 fill and report, 11 views, 60 sign-off), the
+  whole margin, so a run within 5 hours also needs a shorter ECO routing: routing only the changed nets in a session of their
+  own, with the other wires held, is the remaining lever (the sign-off command's notes on closing, section
+  "ECOs"), not tried.
 
 Test
 ----

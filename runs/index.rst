@@ -295,6 +295,17 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - 0 (sign-off's checker)
      - 9,060.0
      - Counter ECO, development run
+   * - release 1.2 run: base and counter ECO from an empty build at 12 threads, ``--release``
+     - d819454 (flow of 91f61ed)
+     - flow, views, sign-off of both: SIGNOFF PASS masirah_ere (30 passed) and SIGNOFF PASS masirah_ere_eco (31 passed); 5 hours 53 minutes (353 minutes),
+       over the 5-hour budget
+     - +7.9 base, +5.4 ECO
+     - 0
+     - +4.3 base, +3.0 ECO
+     - 0
+     - 0 (sign-off's checker)
+     - 8,960.8 base, 9,060.0 ECO
+     - Release 1.2 run
 
 ``runs/signoff.csv`` holds the main figures of run "Release 1.1 run"; ``signoff run --record`` wrote it
 (through ``make signoff SIGNOFF_FLAGS=--record``), and the sign-off's record check compares later runs

@@ -125,3 +125,152 @@ um2. Its final database is byte for byte the development run's (sha256 fd8339b5b
 The first round's detailed routing took 71.8 minutes against the development run's 58.8: its first
 iteration (27.9 minutes against 17.2) ran beside the base's sign-off, own checks and fault runs, which the
 development run did not have. The routing stage took 136.6 minutes (8,194 s, ended 07:54:56) against 117.
+
+The ECO's fill and final report took 4.5 minutes (ended 07:59:24), and its GDS and views, side by side,
+ended at 08:10:37.
+
+ECO sign-off
+------------
+
+``signoff run signoff/masirah_ere_eco.toml --out build/signoff-eco --release``, from 08:10:37 to 09:10:25
+UTC, beside the ECO's own checks and fault runs:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  rebuilt      4 of 4 items passed, 8 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 113 s
+   PASS  structure    7 of 7 items passed, 131 s
+   PASS  placement    4 of 4 items passed, 133 s
+   PASS  design       14 of 14 items passed, 174 s
+   PASS  grid         7 of 7 items passed, 220 s
+   PASS  bench        16 of 16 items passed, 228 s
+   PASS  coverage     3 of 3 items passed, 232 s
+   PASS  macros       7 of 7 items passed, 302 s
+   PASS  crossings    8 of 8 items passed, 426 s
+   PASS  frozen       7 of 7 items passed, 450 s
+   PASS  parasitics   3 of 3 items passed, 490 s
+   PASS  electrical   19 of 19 items passed, 492 s
+   PASS  equiv        6 of 6 items passed, 493 s
+   PASS  slack        54 of 54 items passed, 499 s
+   PASS  corners      14 of 14 items passed, 499 s
+   PASS  gatesim      24 of 24 items passed, 526 s
+   PASS  mutants      2 of 2 items passed, 610 s
+   PASS  power        4 of 4 items passed, 745 s
+   PASS  lvs          7 of 7 items passed, 763 s
+   PASS  ir           2 of 2 items passed, 1300 s
+   PASS  rtl          7 of 7 items passed, 1441 s
+   PASS  routing      5 of 5 items passed, 1544 s
+   PASS  drc          3 of 3 items passed, 1852 s
+   PASS  exceptions   3 of 3 items passed, 3574 s
+   PASS  clocks       24 of 24 items passed, 3575 s
+   PASS  constrained  26 of 26 items passed, 3576 s
+   PASS  sdc          30 of 30 items passed, 3584 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS masirah_ere_eco: 31 passed; not applicable: antenna, levels, faults
+
+``record`` applies here, since the development run's rows are committed, and passed: the figures equal
+them. The frozen check's figures: ``cells_added`` 1,143 (at most 2,136), ``cells_removed`` 444 (at most
+888), ``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 2,914 (at most 3,814). Clock-pin slew at
+TT 48.144 ps at most (``u_counters.rebuild_count[6]``, against 60; the base's 32.251 ps), port skew in
+``func`` at SS 23.4 ps on ``clk`` (at most 41.7), IR drop 2.85% (base 2.81%), power 181.13 mW (base
+181.31).
+
+The ECO's own checks (``build/own-checks-eco.log``, ended 08:29:30) all passed:
+
+.. code-block:: text
+
+   scan_shift  24 of 24 chains shift, 392 to 400 flops (2.0% apart, limit 5%)  PASS
+   four_state  0 unknown control output values after both resets at 4 cycles  PASS
+   memory_margin  worst slack 222.2 ps into macro inputs, 558.6 ps from read data, limit 83.3 ps, 0 pins under it  PASS
+   slvt  SLVT 18.8% of 63385 standard cells, limit 25%  PASS
+   utilization  starting utilization 47.34% (set 48.0%, target 48 +/- 1), now 49.49%  PASS
+   port_skew  worst port register 23.4 ps from its clock's mean in func and bist, limit 30 ps, at gen_bank[1].u_bank.gen_cell_data.write_data_q[168]$_DFF_P_ (func, slow)  PASS
+   macro_observe  3036 of 3036 macro input pins observed at their own net, 0 observation outputs read outside scan  PASS
+   bist_netlist  4 of 4 BIST runs pass on the netlist at 0.8333 ns, 22 macros and the event counters read over AXI4-Lite, 3 injected faults read back at their first failing row, runs of 2582 and 2584 cycles  PASS
+   views  0 disagreements on 3315 signal pins in the LEF (602.208 x 140.400 um), 3 Liberty files (clk latency 347.1, 280.9, 246.0 ps at ss, tt, ff) and 2 netlists  PASS
+
+and every fault run on the ECO's inputs (``build/own-faults-eco.log``), the SDC view's among them,
+rejected its damaged input.
+
+Run time
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended (UTC)
+     - wall time, 12 threads
+   * - base: synthesis to detailed placement
+     - 03:34:40
+     - 17.1 min
+   * - base: clock tree and observation
+     - 03:39:38
+     - 5.0 min
+   * - base: global route
+     - 03:50:59
+     - 11.4 min
+   * - base: detailed route
+     - 04:40:34
+     - 49.6 min
+   * - base: ECO stage (one round)
+     - 05:31:53
+     - 51.3 min
+   * - base: fill and final report
+     - 05:37:24
+     - 5.5 min
+   * - ECO: synthesis and generic netlists, beside the base
+     - 03:19:55 (synthesis)
+     - 2.3 min
+   * - ECO: patch
+     - 05:38:15
+     - 0.4 min
+   * - ECO: placement, leaves, first repair, global route
+     - 05:50:34
+     - 12.3 min
+   * - ECO: first detailed routing, extraction and timing
+     - 07:12:24
+     - 81.8 min (routing 71.8)
+   * - ECO: second repair, global route, detailed routing
+     - 07:54:56
+     - 42.5 min (routing 29.6)
+   * - ECO: fill and final report
+     - 07:59:24
+     - 4.5 min
+   * - ECO: GDS and views
+     - 08:10:37
+     - 11.2 min
+   * - base: GDS, views, then sign-off, own checks and fault runs, beside the ECO
+     - 06:52:41
+     - 75.3 min
+   * - ECO: sign-off, own checks and fault runs
+     - 09:10:31
+     - 59.9 min
+   * - in all
+     - 09:10:31
+     - 352.9 min (5 hours 53 minutes)
+
+The run exceeded the 5-hour budget by 53 minutes, so it does not meet the release's time limit, though
+both configurations passed. The plan's estimate of 282 minutes took the base's flow at 72 minutes; it
+took 139.8. The ECO after the base's final database took 213.1 minutes, the development run's chain
+(about 200) plus 13 minutes of contention in the first routing. The plan's section "Run time" and design
+review R39 give the levers; none was tried in this run.
+
+Layout
+------
+
+The ECO's final database is byte for byte the development run's, so its picture is that run's (record
+"Counter ECO, development run", section "Layout", ``runs/images/r16_counter_eco.png``); it was not
+drawn again.
+
+Not run
+-------
+
+- A release run within the 5-hour budget.
+- ``make clock-insertion`` on this run's databases (the base's equals run "Release 1.1 run"'s byte for
+  byte).

@@ -14,11 +14,14 @@ The picture shows the final database of run "Release 1.1 run" (flow of commit f5
 macros, the 16 um channels between each macro pair, the cell bands south and north of the row, and the
 `clk` trunk with its column, tap and macro buffers in red. `make readme-image` draws it.
 
-**Status: release 1.1 (commit cbf011f) is the signed-off block. Release 1.2, which adds three event
-counters to the register map as a functional ECO on release 1.1's routed database, is not made.** Its
-development run (trial 9, flow of commit 91f61ed) routed the ECO and gave `SIGNOFF PASS masirah_ere_eco: 30
-passed` on the ECO's configuration, with every own check passing and every fault run rejecting its damaged input; its views and `runs/signoff.csv` rows are committed. The release run from a clean checkout
-has not run (section "Release 1.2, in progress"). The figures below are release 1.1's.
+**Status: release 1.1 (commit cbf011f) is the released block. Release 1.2, which adds three event
+counters to the register map as a functional ECO on release 1.1's routed database, is signed off at
+commit d819454 but not complete: its release run, `make signoff SIGNOFF_FLAGS=--release` from a clean
+clone of d819454 on an empty build at 12 threads (run "Release 1.2 run"), gave `SIGNOFF PASS masirah_ere:
+30 passed` and `SIGNOFF PASS masirah_ere_eco: 31 passed`, with rebuilt and record passing and every own check and fault run passing on
+both databases, but took 5 hours 53 minutes (353 minutes), over the 5-hour budget (section "Release 1.2").** The figures
+below are that run's, for the base (`masirah_ere`, byte for byte release 1.1's database) and the ECO
+(`masirah_ere_eco`).
 
 Release 1.1: `make signoff SIGNOFF_FLAGS=--record` ran from an empty build at 12 threads in
 one session (run "Release 1.1 run", 4 hours 6 minutes, flow of commit f56ff87; section "Release 1.1"
@@ -37,33 +40,35 @@ registers in every bank (commit d0f5009, run "Fourth full pass", design review r
 
 ## Targets and results
 
-| target | limit | measured | from |
-|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV | 833.3 ps | setup slack +7.9 ps at SS on extracted wires (func and bist); +14.4 ps at placement | sign-off, run "Release 1.1 run"; placement from the CI run of ae4dfcc |
-| hold, SS, TT and FF | 0 ps | +4.3 ps, met in func, bist and shift at every corner | sign-off, run "Release 1.1 run" |
-| sustained cell reads | 1.5 a cycle | 1.5 (all-conflict and mixed patterns) | sign-off bench, run "Release 1.1 run" |
-| request to first beat | at most 9 cycles | 8 at most | sign-off bench, run "Release 1.1 run" |
-| cells at synthesis | at most 1.5 x the planned cells | 49,234 (size passes) | sign-off size, run "Release 1.1 run" |
-| die area | at most 84,551 um2 | 84,550 um2 (602.208 x 140.400 um) | sign-off goals, run "Release 1.1 run" |
-| starting utilization | 48% | 47.34% at the start, 49.37% after routing | own check, run "Release 1.1 run" |
-| SLVT share | at most 25% | 18.9% of 62,686 cells | own check, run "Release 1.1 run" |
-| memory path margin | 83 ps | 222.1 ps into macros, 558.8 ps from read data (macro views are typical only) | own check, run "Release 1.1 run" |
-| routing and DRC | clean | routing and DRC pass (5 of 5 and 3 of 3 items) | sign-off, run "Release 1.1 run" |
-| LVS | clean | passes (pins traced; the kit has no LVS deck) | sign-off, run "Release 1.1 run" |
-| electrical | Liberty's limits | every slew and capacitance limit met (19 of 19 items) | sign-off, run "Release 1.1 run" |
-| clock-pin slew, TT | 60 ps | passes (clocks 24 of 24 items) | sign-off, run "Release 1.1 run" |
-| port-register skew | 41.7 ps (sign-off), 30 ps in func and bist (plan) | sign-off's item passes; own check 23.4 ps at SS | sign-off and own check, run "Release 1.1 run" |
-| clock insertion, SS | reported; plan aims under 350 ps | register clock pins 314.2 to 361.5 ps, mean 341.5 ps (459.9 ps on run "Late-register ECO stage"); trunk to the column buffers 172.8 ps (216.3) | `make clock-insertion` on the final database, run "Release 1.1 run" |
-| power | reported | 181.3 mW on the bench workload (estimate, macro power from its Liberty plus 3 mW each) | sign-off, run "Release 1.1 run" |
-| IR drop | 3% per rail | passes | sign-off, run "Release 1.1 run" |
-| BIST on the final netlist | passes | passes in the sign-off gate-level runs; own check 4 of 4 runs, all 22 macros read over AXI4-Lite, 3 injected faults read back at their first failing row | sign-off gatesim and own check, run "Release 1.1 run" |
-| scan shift on the final netlist | passes | 24 chains of 392 to 394 flops shift | own check, run "Release 1.1 run" |
-| macro inputs observed | all | 3,036 of 3,036 | own check, run "Release 1.1 run" |
-| hand-off views agree | pins, directions and outline | 0 disagreements on 3,315 signal pins between the LEF, the three timing models and the two netlists; the LEF has the frozen outline | own check, run "Release 1.1 run" |
+| target | limit | base (`masirah_ere`) | ECO (`masirah_ere_eco`) | from, run "Release 1.2 run" |
+|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV | 833.3 ps | setup slack +7.9 ps at SS on extracted wires (func and bist); +14.4 ps at placement | +5.4 ps | sign-off; placement from the CI run of ae4dfcc |
+| hold, SS, TT and FF | 0 ps | +4.3 ps, met in func, bist and shift at every corner | +3.0 ps | sign-off |
+| sustained cell reads | 1.5 a cycle | 1.5 (all-conflict and mixed patterns) | 1.5 (patched bench) | sign-off bench |
+| request to first beat | at most 9 cycles | 8 at most | 8 at most | sign-off bench |
+| cells at synthesis | at most 1.5 x the planned cells | 49,234 (size passes) | 49,735 (patched copy) | sign-off size |
+| die area | at most 84,551 um2 | 84,550 um2 (602.208 x 140.400 um) | the same (outline frozen) | sign-off goals |
+| starting utilization | 48% | 47.34% at the start, 49.37% after routing | 47.34%, 49.49% after the ECO | own check |
+| SLVT share | at most 25% | 18.9% of 62,686 cells | 18.8% of 63,385 cells | own check |
+| memory path margin | 83 ps | 222.1 ps into macros, 558.8 ps from read data (macro views are typical only) | 222.2 ps, 558.6 ps | own check |
+| routing and DRC | clean | routing and DRC pass (5 of 5 and 3 of 3 items) | the same | sign-off |
+| LVS | clean | passes (pins traced; the kit has no LVS deck) | passes | sign-off |
+| electrical | Liberty's limits | every slew and capacitance limit met (19 of 19 items) | the same (19 of 19) | sign-off |
+| clock-pin slew, TT | 60 ps | 32.3 ps at most (clocks 24 of 24 items) | 48.1 ps at most (clocks 24 of 24) | sign-off |
+| port-register skew | 41.7 ps (sign-off), 30 ps in func and bist (plan) | sign-off's item passes; own check 23.4 ps at SS | the same, 23.4 ps | sign-off and own check |
+| power | reported | 181.3 mW on the bench workload (estimate, macro power from its Liberty plus 3 mW each) | 181.1 mW | sign-off |
+| IR drop | 3% per rail | 2.81% (passes) | 2.85% (passes) | sign-off |
+| BIST on the final netlist | passes | passes in the sign-off gate-level runs; own check 4 of 4 runs, all 22 macros read over AXI4-Lite, 3 injected faults read back at their first failing row | the same, with the event counters read | sign-off gatesim and own check |
+| scan shift on the final netlist | passes | 24 chains of 392 to 394 flops shift | 24 chains of 392 to 400 flops (2.0% apart) | own check |
+| macro inputs observed | all | 3,036 of 3,036 | 3,036 of 3,036 | own check |
+| hand-off views agree | pins, directions and outline | 0 disagreements on 3,315 signal pins between the LEF, the three timing models and the two netlists; the LEF has the frozen outline | the same; the LEF equals release 1.1's | own check |
+| frozen design (ECO only) | ports, pins, pin order, outline, placement, clock tree; goals at twice the patch | (not frozen) | no change outside the listed exceptions (frozen 7 of 7 items); cells added 1,143 (at most 2,136), removed 444 (at most 888), moved 0, resized 0, nets rerouted 2,914 (at most 3,814) | sign-off frozen and goals |
+| clock insertion, SS | reported; plan aims under 350 ps | register clock pins 314.2 to 361.5 ps, mean 341.5 ps (459.9 ps on run "Late-register ECO stage"); trunk to the column buffers 172.8 ps (216.3) | not measured | `make clock-insertion` on the final database of run "Release 1.1 run", which this run's base equals byte for byte |
 
-Run "Release 1.1 run" is the flow of commit f56ff87 from an empty build (its record has the same title,
-with the run's start on commit fb3c959 and its move to f56ff87 before the ECO stage); the other runs are
-named in the runs table. Hold buffers: 7,260 on the final database (12,736 on run "Late-register ECO
+Run "Release 1.2 run" is `make signoff SIGNOFF_FLAGS=--release` on a clean clone of commit d819454 from
+an empty build (its record has the same title); its base's stage databases equal run "Release 1.1 run"'s
+(the flow of commit f56ff87 from an empty build) byte for byte, and its ECO's final database equals the
+ECO's development run's. The other runs are named in the runs table. Hold buffers: 7,260 on the final database (12,736 on run "Late-register ECO
 stage").
 
 Timing that rests on the fakeram macro views is an estimate, since the kit gives one typical view of the
@@ -93,7 +98,10 @@ Open:
   `axi_clk` on estimates. Paths between the two are timed and met.
 - DRT-1231 in an ECO routing is still handled by removing that net's wires and routing again; it did not
   occur in the release run, and its cause is not known.
-- Release 1.2 (counter ECO): section "Release 1.2, in progress" lists what is open.
+- Release 1.2 (counter ECO): its release run took 5 hours 53 minutes (353 minutes) from an empty build, over the 5-hour
+  budget, though both configurations passed sign-off (design review R39; plan, section "Run time"). The
+  ECO's first repair still times the patch's new nets without wires (design review R38), which costs a
+  second routing round. Section "Release 1.2" lists what is open.
 - A run's sign-off fails `rebuilt` until the views that it wrote are committed, so a release is the run's
   commit plus its views, judged by `signoff run --release`.
 
@@ -164,14 +172,40 @@ size the grid), `make bump-sites`, `make hold-classes`, `make hold-path`, `make 
 | `doc/` | plan, interface specification, integration notes, verification, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 
-## Release 1.2, in progress
+## Release 1.2
 
 Release 1.2 adds `COUNTER_CTRL`, `READ_COUNT0`, `READ_COUNT1` and `REBUILD_COUNT` (interface specification,
 section "Event counters") as a functional ECO on release 1.1's final database (ECO plan). The base's RTL,
 constraints, testbench, model and flow stay as they are; every change to them is a patch in `eco/counters/`,
-applied to a copy in `build/eco/src/`. The records are `runs/r15_counter_eco.rst` (first runs) and
-`runs/r16_counter_eco_development.rst` (development run). No release commit has been made: the release
-run from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) has not run.
+applied to a copy in `build/eco/src/`. The records are "Counter ECO, first runs", "Counter ECO, development
+run" and "Release 1.2 run".
+
+Release run (record "Release 1.2 run"):
+
+- Commit: d819454, the flow of commit 91f61ed with the development run's views (`eco/counters/views/`) and
+  `runs/signoff.csv` rows (committed at 2b84048) and documents. It is the signed-off design of release
+  1.2; the release is not complete, since the run took longer than the budget.
+- Run: `make signoff SIGNOFF_FLAGS=--release` at 12 threads in a clean clone of d819454 beside the shared
+  folder, on an empty build and an otherwise idle machine, from 03:17:34 to 09:10:31 UTC on 2026-12-27:
+  5 hours 53 minutes (353 minutes), against the budget of 5 hours. The base took 139.8 minutes to its final database, the
+  ECO's routing stage 136.6 (two rounds, as in the development run), its views 11.2 and its sign-off
+  59.9 minutes (08:10:37 to 09:10:31 UTC, beside the ECO's own checks and fault runs).
+- Verdicts: `SIGNOFF PASS masirah_ere: 30 passed; not applicable: frozen, antenna, levels, faults` and
+  `SIGNOFF PASS masirah_ere_eco: 31 passed; not applicable: antenna, levels, faults`. Every own check passed on both databases and every fault run rejected its damaged
+  input, the SDC view's included.
+- Repeats: every stage database of the base is byte for byte run "Release 1.1 run"'s (sha256 in the
+  record), and the ECO's final database byte for byte the development run's; `rebuilt` and `record`
+  passed on both configurations.
+- Contents: the counters' RTL, testbench and model patches; the ECO script on release 1.1's database; the
+  ECO's sign-off configuration with a frozen table and its goals; the views of the ECO's database (LEF
+  equal to release 1.1's, Liberty at SS, TT and FF, netlists, SPEF and standalone SDC); integration notes
+  with the register map change and the timing models' shifts.
+- Open: the run time (design review R39: the plan's estimate took the base at 72 minutes; the plan's
+  section "Run time" gives the levers, none tried); the second routing round that a first repair without
+  the patch's wires needs (design review R38); release 1.1's open items below, which the frozen base
+  keeps.
+
+Before the release run:
 
 - Done: the register map change specified and reviewed (design review R24 to R34); the RTL, testbench and
   model patches, with the patched copy passing the function checks; the patch (132 changed registers, 106
@@ -194,35 +228,18 @@ run from a clean checkout (`make signoff SIGNOFF_FLAGS=--release`) has not run.
 - The timing models against release 1.1's: read-port setup arcs up to 136.6 ps later at SS, hold arcs
   -35.4 to +20.5 ps, new clock-to-output arcs for `axi_rdata[23,25,27,28,29]` (integration notes, section
   "Register map change (release 1.2)").
-- Figures where the ECO's development run (trial 9, sign-off and own checks of 2026-12-27) differs from
-  release 1.1's (run "Release 1.1 run"); the release run's will replace them:
-
-  | target | limit | release 1.1 | ECO, development run |
-  |---|---|---|---|
-  | setup slack, SS, extracted | 0 ps | +7.9 ps | +5.4 ps |
-  | hold slack, every corner | 0 ps | +4.3 ps | +3.0 ps |
-  | cells at synthesis | at most 1.5 x the planned cells | 49,234 | 49,735 (patched copy) |
-  | SLVT share | at most 25% | 18.9% of 62,686 cells | 18.8% of 63,385 cells |
-  | utilization after routing | reported | 49.37% | 49.49% |
-  | clock-pin slew, TT | 60 ps | passes | 48.1 ps at most |
-  | scan chains | within 5% | 392 to 394 flops | 392 to 400 flops (2.0% apart) |
-  | memory path margin | 83 ps | 222.1 ps in, 558.8 ps out | 222.2 ps in, 558.6 ps out |
-  | power (estimate) | reported | 181.3 mW | 181.1 mW |
-  | frozen design | ports, pins, pin order, outline, placement, clock tree | (base) | no change outside the exceptions; 1,143 cells added, 444 removed, 0 moved, 0 resized, 2,914 nets rerouted |
-
+- The targets table above gives the release run's figures for the base and the ECO; the development
+  run's equal them, since the two runs' ECO databases are byte for byte equal.
 - Trial 8 (the first two fixes without the port flop's place) was stopped in its first routing: the
   rebuild event's flop lay north of the macro row, 110 um from its compare gates, and its port path missed
   setup by 35.7 ps after the first repair.
 - Weakness (design review R38): the first repair times the patch's new nets without wires, since reading
   the release's extraction drops the placement estimates; the first round's extraction and the second
   round catch what it misses, at the cost of a second detailed routing.
-- Next: the release run, `make signoff SIGNOFF_FLAGS=--release` at 12 threads from a clean checkout
-  beside the shared folder, on an empty build and an otherwise idle machine, on a commit that carries the
-  development run's views and `runs/signoff.csv` rows with no flow change after them (commit 2b84048 or a
-  later one that changes documents only). It needs about 4 hours 42 minutes, so it must start within the
-  first hour or so of a session to end, and have its records committed, inside the session.
-- Not run: the release run from a clean checkout, and `make signoff` in one piece with the ECO. The plan's
-  run-time table puts it at about 4 hours 42 minutes (282 minutes budgeted; the development run's stage times give about 272).
+- Next: a flow that ends the ECO's sign-off within 160 minutes of the base's final database (plan,
+  section "Run time"; design review R39), its development run and views, then a release run of that
+  commit within 5 hours.
+- Not run: a release run within the 5-hour budget.
 
 ## Release 1.1
 
