@@ -160,7 +160,9 @@ Repair and routing
 ------------------
 
 The nets that the patch left alone keep release 1.1's extracted wires, and the patch's nets are estimated
-from placement. The repair then fixes slew and capacitance with the scan and BIST cases lifted, setup
+from placement: the stage writes the placement's estimates to SPEF and adds to each corner's copy of the
+release's extraction the estimate of every net that the extraction lacks (the patch's nets and the leaves
+that gain a flop), since reading an extraction drops the estimates (design review R38). The repair then fixes slew and capacitance with the scan and BIST cases lifted, setup
 below zero and hold below 5 ps in ``func`` at SS, TT and FF, and hold on the scan paths with ``scan_en``
 free. Setup is repaired below zero only, so the release's passing paths (+7.9 ps at sign-off) are left as
 they are, and the 5 ps hold margin lies under the 10 ps to which release 1.1's ECO repaired hold. A cell of
@@ -178,10 +180,11 @@ wires detached and its pins' access points cleared (the router leaves a special 
 access points that its own pin access has replaced, and stops with a segmentation fault when it writes
 them back). Afterwards the copies go, each held net is a signal net again with its own wires and
 guides, and the stage stops if any held net's wires differ from those it had. The routing goes in
-passes: the first, of five iterations, holds every wired net, and the held nets that its violations name
+passes: the first, of three iterations, holds every wired net, and the held nets that its violations name
 (their wires lie where a new route must go, most of them on M2 over the new cells) join the free set,
 which keeps its wires but may be routed again; each later pass runs to the router's end with the free
-set grown by the last pass's violations, up to four passes. Trials on the development run's first
+set grown by the last pass's violations, up to four passes. The nets that a pass routes stay free in the
+passes after it. Trials on the development run's first
 checkpoint (its globally routed first round) held 66,398 nets with 1,292,537 shapes; with every wired net
 held, the router's violations went 8,291, 2,661, 2,138, 1,533, 1,325, against the unheld routing's
 11,267, 2,434, 1,992, 946, 473, and after four iterations 289 held nets were among the violations' nets.

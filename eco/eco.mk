@@ -80,7 +80,7 @@ $(ECO_FLOW)/eco_1_patch.spef: $(FLOW_BUILD)/final.odb $(ECO_FLOW)/patch.json eco
 # PLACE, REPAIR AND ROUTE
 ECO_STAGE_ENV := $(STAGE_ENV) $(ROUTED_ENV)
 $(ECO_FLOW)/eco_2_route.odb: $(ECO_FLOW)/eco_1_patch.odb $(ECO_FLOW)/eco_1_patch.spef eco/eco_route.tcl \
-		eco/filter_spef.py $(LATE_INPUTS)
+		eco/filter_spef.py eco/merge_spef.py $(LATE_INPUTS)
 	@start=$$(date +%s); \
 	$(ECO_STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ ECO_REPORT=$(ECO_FLOW)/patch.json ECO_SPEF=$(ECO_FLOW)/eco_1_patch.spef \
 		openroad -no_init -no_splash -exit -threads $(THREADS) eco/eco_route.tcl \

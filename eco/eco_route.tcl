@@ -475,10 +475,11 @@ proc violation_nets {report} {
 # The wires of every net that the round touched, or whose pins changed or moved, are removed and the
 # nets routed again; the rest keep their wires. Held wires that pass where a new route must go, most
 # of them on M2 over the new cells, leave violations that the router cannot mend, so the routing goes
-# in passes: a short one with every wired net held, after which each held net in a violation joins the
-# free set and keeps its wires but may be routed again, and then passes to the router's end with the
-# free set grown by each pass's violations. The router can stop on a pin without an access point
-# (DRT-1231); that pin's net joins the free set with its wires removed, and the pass runs again.
+# in passes: a short one of three iterations with every wired net held, after which each held net in a
+# violation joins the free set, keeping its wires but free to be routed again, and then passes to the
+# router's end with the free set grown by each pass's violations. The nets routed in a pass stay free.
+# The router can stop on a pin without an access point (DRT-1231); that pin's net joins the free set
+# with its wires removed, and the pass runs again.
 proc route_changed {label touched} {
     set block [ord::get_db_block]
     set rerouted 0
@@ -507,14 +508,20 @@ proc route_changed {label touched} {
 
 proc route_held {label} {
     set block [ord::get_db_block]
+    # The nets without wires are the ones to route, and they stay free in every pass.
     set ::free_nets {}
-    set passes {4 64 64 64}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+            dict set ::free_nets [$net getName] 1
+        }
+    }
+    set passes {2 64 64 64}
     set pass 0
     set stops 0
     while {$pass < [llength $passes]} {
         set end_iteration [lindex $passes $pass]
         incr pass
-        puts "eco $label: pass $pass, [hold_wired_nets], [dict size $::free_nets] wired nets free"
+        puts "eco $label: pass $pass, [hold_wired_nets], [dict size $::free_nets] nets free"
         set routing ""
         set report $::report_dir/eco_${label}_pass${pass}_drc.rpt
         set failed [catch {tee -variable routing [list detailed_route -output_drc $report -drc_report_iter_step 1 \
@@ -580,13 +587,29 @@ proc extract {name} {
 }
 
 # FIRST ROUND
+# The release's extraction has no wires for the patch's nets and the leaves that gain a flop, and
+# reading it drops the placement's estimates (design review R38): the first repair then timed a new net
+# with its pins' load alone and a changed leaf without its wire, and on the development run the first
+# round's extraction found two hold misses that a second round mended. So each corner reads the
+# release's extraction with the placement estimate of every net that it lacks added, in a SPEF of its own.
 global_route -congestion_report_file $report_dir/congestion_eco_patch.rpt
-estimate_parasitics -placement
-read_parasitics $eco_spef
+set estimate [file rootname $::env(STAGE_OUTPUT)]_estimate.spef
+estimate_parasitics -placement -spef_file $estimate
+foreach corner $::corner_names {
+    set merged [file rootname $::env(STAGE_OUTPUT)]_${corner}_merged.spef
+    puts [exec python3 eco/merge_spef.py $eco_spef [file rootname $estimate]_${corner}.spef $merged]
+}
+proc read_patch_parasitics {} {
+    foreach corner $::corner_names {
+        read_spef -corner $corner [file rootname $::env(STAGE_OUTPUT)]_${corner}_merged.spef
+    }
+}
+read_patch_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(STAGE_SDC)
 set_propagated_clock [all_clocks]
-read_parasitics $eco_spef
+read_patch_parasitics
+report_parasitic_annotation
 summary patch
 snapshot
 global_route -start_incremental
