@@ -175,10 +175,13 @@ The router routes every net that has a guide again, and on this block each of it
 sweeps all 68,000 nets: the first round's routing took 58.8 minutes on the development run (record
 "Counter ECO, development run") and 71.8 in the release run beside the base's sign-off. So the routing
 holds the wires that stay. Every net that keeps its wires is made a special net for the routing, with
-its wires copied as special wires, which the router keeps as fixed shapes, its guides put aside, its
-wires detached and its pins' access points cleared (the router leaves a special net's pins pointing at
-access points that its own pin access has replaced, and stops with a segmentation fault when it writes
-them back). Afterwards the copies go, each held net is a signal net again with its own wires and
+its wires copied as special wires, which the router keeps as fixed shapes, its guides put aside and its
+wires detached, since the router destroys every net's wires when it writes its result. Pin access runs
+once, before the first pass, with every net a signal net, and the passes route without it: the router's
+own pin access replaces the access points of the cells that it analyses and leaves a held net's pins
+pointing at the old ones, and then stops with a segmentation fault when it writes them back; clearing
+those pins' access points instead left the nets that a later pass frees without any (DRT-0218, a guide
+not connected to its pins). Afterwards the copies go, each held net is a signal net again with its own wires and
 guides, and the stage stops if any held net's wires differ from those it had. The routing goes in
 passes: the first, of three iterations, holds every wired net, and the held nets that its violations name
 (their wires lie where a new route must go, most of them on M2 over the new cells) join the free set,

@@ -408,15 +408,10 @@ proc hold_wired_nets {} {
             lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
                 [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
         }
-        # The router rewrites the wires of every net and the access points of every pin that it reads:
-        # the held net's wires are detached from it until the routing ends, and its pins' access points
-        # are cleared, since the router leaves a special net's pins with access points that its own pin
-        # access has destroyed, and stops on them (signal 11 in dbITerm::setAccessPoint).
+        # The router destroys the wires of every net when it writes its result, so the held net's wires
+        # are detached from it until the routing ends.
         $net clearGuides
         $wire detach
-        foreach iterm [$net getITerms] {
-            $iterm clearPrefAccessPoints
-        }
         $net setSpecial
         dict set ::held_nets [$net getName] [list $net $shapes $guides $wire]
     }
@@ -515,6 +510,12 @@ proc route_held {label} {
             dict set ::free_nets [$net getName] 1
         }
     }
+    # Pin access runs once, with every net a signal net, and the passes route without it: the router's
+    # own pin access replaces the access points of the cells that it analyses, leaves a held net's pins
+    # pointing at the old ones and stops with a segmentation fault when it writes them back (in
+    # dbITerm::setAccessPoint), and the pins of a held net whose access points are cleared instead have
+    # none in the next pass (DRT-0218, a guide not connected to its pins).
+    pin_access
     set passes {2 64 64 64}
     set pass 0
     set stops 0
@@ -525,7 +526,7 @@ proc route_held {label} {
         set routing ""
         set report $::report_dir/eco_${label}_pass${pass}_drc.rpt
         set failed [catch {tee -variable routing [list detailed_route -output_drc $report -drc_report_iter_step 1 \
-            -droute_end_iter $end_iteration -verbose 1]} message]
+            -droute_end_iter $end_iteration -no_pin_access -verbose 1]} message]
         set counts [regexp -all -inline {Number of violations = (\d+)} $routing]
         puts "eco $label: pass $pass, violations by iteration: [join [lmap {match count} $counts {set count}] {, }]"
         if {$failed} {
