@@ -409,9 +409,15 @@ proc hold_wired_nets {} {
                 [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
         }
         # The router destroys the wires of every net when it writes its result, so the held net's wires
-        # are detached from it until the routing ends.
+        # are detached from it until the routing ends. Its pins' access points are cleared: the router's
+        # pin access replaces the access points of the cells that it analyses and leaves a special net's
+        # pins pointing at the old ones, and then stops with a segmentation fault when it writes them
+        # back (in dbITerm::setAccessPoint).
         $net clearGuides
         $wire detach
+        foreach iterm [$net getITerms] {
+            $iterm clearPrefAccessPoints
+        }
         $net setSpecial
         dict set ::held_nets [$net getName] [list $net $shapes $guides $wire]
     }
@@ -510,23 +516,24 @@ proc route_held {label} {
             dict set ::free_nets [$net getName] 1
         }
     }
-    # Pin access runs once, with every net a signal net, and the passes route without it: the router's
-    # own pin access replaces the access points of the cells that it analyses, leaves a held net's pins
-    # pointing at the old ones and stops with a segmentation fault when it writes them back (in
-    # dbITerm::setAccessPoint), and the pins of a held net whose access points are cleared instead have
-    # none in the next pass (DRT-0218, a guide not connected to its pins).
-    pin_access
     set passes {2 64 64 64}
     set pass 0
     set stops 0
     while {$pass < [llength $passes]} {
         set end_iteration [lindex $passes $pass]
         incr pass
+        # A net that the last pass held and this one frees has no access points; pin access with every
+        # net a signal net gives them back (without it the router stops with DRT-0218, a guide not
+        # connected to its pins). Pass routing without pin access of its own was far slower: its first
+        # iteration took 15 minutes instead of 4.
+        if {$pass > 1} {
+            pin_access
+        }
         puts "eco $label: pass $pass, [hold_wired_nets], [dict size $::free_nets] nets free"
         set routing ""
         set report $::report_dir/eco_${label}_pass${pass}_drc.rpt
         set failed [catch {tee -variable routing [list detailed_route -output_drc $report -drc_report_iter_step 1 \
-            -droute_end_iter $end_iteration -no_pin_access -verbose 1]} message]
+            -droute_end_iter $end_iteration -verbose 1]} message]
         set counts [regexp -all -inline {Number of violations = (\d+)} $routing]
         puts "eco $label: pass $pass, violations by iteration: [join [lmap {match count} $counts {set count}] {, }]"
         if {$failed} {
