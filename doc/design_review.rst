@@ -369,10 +369,14 @@ and no 32-bit read can tear. Its findings:
        and 0.00 after, on trial 9's placement). So the first setup and hold repair is optimistic on the new
        nets, and the first round's extraction finds what it missed.
      - minor
-     - Open. The second round repairs on the extraction; writing the estimates to SPEF
-       (``estimate_parasitics -spef_file``) and reading them with the release's would let the first round
-       see the wires.
-     - the first round's extraction and the second round on the run record of the development run
+     - The routing stage writes the placement's estimates to SPEF (``estimate_parasitics -spef_file``)
+       and reads, at each corner, the release's extraction with the estimate of every net that it lacks
+       added (``eco/merge_spef.py``; 1,468 nets, which leaves 982 drivers unannotated, as before the
+       patch). On the first routing stage run with it (run record "Held routing trials") the first timing
+       read setup -115.9 ps at 28 endpoints, hold -13.3 ps at 12 and 157 slew violations, against +7.9
+       ps, -23.0 ps at 57 and 107 without it, and the first repair mended them. Whether the second round is
+       spared is open until a full routing stage has run with it.
+     - the routing stage's log (``merge spef`` and ``eco patch`` lines); the first round's extraction
    * - R39
      - The release run over its 5-hour budget
      - The plan's run-time estimate for release 1.2 (282 minutes) took the base's flow at 72 minutes to its
@@ -380,7 +384,11 @@ and no 32-bit read can tear. Its findings:
        ECO after it, with its sign-off, kept the development run's chain (two routing rounds, views, then
        sign-off), so the run came to 5 hours 53 minutes (353 minutes).
      - serious
-     - Open. The plan's section "Run time" lists where the ECO's time goes and the levers: sparing the
-       second round (R38, or a hold margin on the new flops' inputs) and routing only the changed nets in a
-       session of their own with the other wires held.
-     - stage times of the run record "Release 1.2 run"
+     - Open. The plan's section "Run time" lists where the ECO's time goes and the levers. Routing the
+       changed nets with every other wired net held as a special net was tried (run record "Held routing
+       trials") and gives no gain: its first iteration took 4 minutes against 17, but the held wires over
+       the new cells left violations that only freeing those nets mends, and a second pass with them free
+       took 12 minutes for its first iteration and ended it with 2,599 violations, more than the first
+       pass left; the flow routes unheld. The first repair now sees the patch's wires (R38), which may
+       spare the second round, and a full development run of that flow is next.
+     - stage times of the run records "Release 1.2 run" and "Held routing trials"

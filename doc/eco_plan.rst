@@ -171,28 +171,6 @@ moves; one that keeps its width is resized in place. The repair's cells are lega
 LOCKED, the wires of every net that the patch touched or whose pins the repair changed are removed, and the
 block is routed once.
 
-The router routes every net that has a guide again, and on this block each of its iterations then
-sweeps all 68,000 nets: the first round's routing took 58.8 minutes on the development run (record
-"Counter ECO, development run") and 71.8 in the release run beside the base's sign-off. So the routing
-holds the wires that stay. Every net that keeps its wires is made a special net for the routing, with
-its wires copied as special wires, which the router keeps as fixed shapes, its guides put aside and its
-wires detached, since the router destroys every net's wires when it writes its result. Pin access runs
-once, before the first pass, with every net a signal net, and the passes route without it: the router's
-own pin access replaces the access points of the cells that it analyses and leaves a held net's pins
-pointing at the old ones, and then stops with a segmentation fault when it writes them back; clearing
-those pins' access points instead left the nets that a later pass frees without any (DRT-0218, a guide
-not connected to its pins). Afterwards the copies go, each held net is a signal net again with its own wires and
-guides, and the stage stops if any held net's wires differ from those it had. The routing goes in
-passes: the first, of three iterations, holds every wired net, and the held nets that its violations name
-(their wires lie where a new route must go, most of them on M2 over the new cells) join the free set,
-which keeps its wires but may be routed again; each later pass runs to the router's end with the free
-set grown by the last pass's violations, up to four passes. The nets that a pass routes stay free in the
-passes after it. Trials on the development run's first
-checkpoint (its globally routed first round) held 66,398 nets with 1,292,537 shapes; with every wired net
-held, the router's violations went 8,291, 2,661, 2,138, 1,533, 1,325, against the unheld routing's
-11,267, 2,434, 1,992, 946, 473, and after four iterations 289 held nets were among the violations' nets.
-An iteration took about 2 minutes after a first of 4 (against 17 for the first unheld one).
-
 The routed result is then extracted and timed like sign-off. Where that shows a setup or hold miss in
 ``func`` or ``shift``, or a slew or capacitance violation, a second round repairs on the extracted wires
 (hold below 2 ps) and routes the nets that it changed. The new loads on the request registers, which start

@@ -490,8 +490,8 @@ the development run. Where the time goes, and the levers (design review R39):
 - Every detailed routing costs at least 13 minutes for its first iteration, whatever the change (17.2
   minutes alone, 27.9 beside the base's sign-off), and about 25 more for the long tail. The second round,
   which ran in both runs for the same two hold endpoints (the rebuild event's port path and one scan
-  input), costs 35 to 43 minutes: a first repair that sees the patch's wires and the new leaves' clock
-  arrivals (design review R38), or a hold margin on the new flops' inputs, might spare it.
+  input), costs 35 to 43 minutes. The first repair now sees the patch's wires and the new leaves' clock
+  arrivals (design review R38), which may spare it; a full development run with that is next.
 - The base's sign-off, own checks and fault runs run beside the ECO's first routing and slowed it by 13
   minutes; they cannot move later without lengthening the run.
 - The ECO's sign-off takes about an hour, most of it in its timing items (exceptions, clocks, constrained
@@ -499,9 +499,13 @@ the development run. Where the time goes, and the levers (design review R39):
   them.
 - Even with no second round and no contention the chain comes to about 160 minutes after the base's final
   database (12 to the router, 59 routing, 12 extraction, 5 fill and report, 11 views, 60 sign-off), the
-  whole margin, so a run within 5 hours also needs a shorter ECO routing: routing only the changed nets in a session of their
-  own, with the other wires held, is the remaining lever (the sign-off command's notes on closing, section
-  "ECOs"), not tried.
+  whole margin, so a run within 5 hours also needs a shorter ECO routing. Routing only the changed nets
+  with the other wires held (the sign-off command's notes on closing, section "ECOs") was tried and gave
+  no gain (run record "Held routing trials"): its first iteration took 4 minutes instead of 17, but held
+  wires over the new cells left violations that only freeing those nets mends, and a pass with them free
+  costs what the unheld routing's first iterations cost. Left to try: such a pass with every free net's
+  wires removed, and the base's sign-off, own checks and fault runs at a lower priority than the ECO's
+  routing, which they slowed by 13 minutes.
 
 Test
 ----

@@ -335,152 +335,9 @@ proc repair {label hold_margin} {
     summary "repair$label"
 }
 
-# HELD WIRES
-# The detailed router routes every net that has a guide again, and on this block each iteration then
-# sweeps all 68,000 nets: the first round's routing took 58.8 minutes on the development run. So the
-# nets that keep their wires are held while the others are routed: each is made a special net, with its
-# wires copied as special wires (which the router keeps as fixed shapes) and its guides put aside. After
-# the routing the copies go, each held net is a signal net again with its guides, and its wires are
-# checked to be those that it had. A net is held unless it has no wires or is in the free set.
-set ::wire_itr [odb::dbWirePathItr]
-set ::wire_path [odb::dbWirePath]
-set ::wire_path_shape [odb::dbWirePathShape]
-set ::free_nets {}
-
-# A net's wires as a list of its shapes: each via's master and place, each segment's layer and box.
-proc wire_shapes {wire} {
-    set shapes {}
-    $::wire_itr begin $wire
-    while {[$::wire_itr getNextPath $::wire_path]} {
-        while {[$::wire_itr getNextShape $::wire_path_shape]} {
-            set shape [$::wire_path_shape cget -shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                lappend shapes [list via $via {*}[$shape getViaXY]]
-            } else {
-                lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-        }
-    }
-    return $shapes
-}
-
-proc hold_wired_nets {} {
-    set ::held_nets {}
-    set boxes 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $::free_nets [$net getName]]} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            continue
-        }
-        set shapes [wire_shapes $wire]
-        set swire [odb::dbSWire_create $net ROUTED]
-        foreach shape $shapes {
-            if {[lindex $shape 0] eq "via"} {
-                lassign $shape - via x y
-                odb::dbSBox_create $swire $via $x $y STRIPE
-            } else {
-                # The box is the segment with its extensions, so it is kept as a box with truncated ends.
-                lassign $shape layer x1 y1 x2 y2
-                if {$x2 - $x1 >= $y2 - $y1} {
-                    set direction $odb::dbSBox_HORIZONTAL
-                    set width [expr {$y2 - $y1}]
-                } else {
-                    set direction $odb::dbSBox_VERTICAL
-                    set width [expr {$x2 - $x1}]
-                }
-                if {$width % 2} {
-                    error "eco hold: [$net getName] has a segment of odd width $width, which a special wire cannot keep"
-                }
-                odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 STRIPE $direction
-            }
-            incr boxes
-        }
-        set guides {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-        }
-        # The router destroys the wires of every net when it writes its result, so the held net's wires
-        # are detached from it until the routing ends. Its pins' access points are cleared: the router's
-        # pin access replaces the access points of the cells that it analyses and leaves a special net's
-        # pins pointing at the old ones, and then stops with a segmentation fault when it writes them
-        # back (in dbITerm::setAccessPoint).
-        $net clearGuides
-        $wire detach
-        foreach iterm [$net getITerms] {
-            $iterm clearPrefAccessPoints
-        }
-        $net setSpecial
-        dict set ::held_nets [$net getName] [list $net $shapes $guides $wire]
-    }
-    return "[dict size $::held_nets] nets held with $boxes shapes"
-}
-
-proc release_net {name} {
-    lassign [dict get $::held_nets $name] net shapes guides wire
-    foreach swire [$net getSWires] {
-        odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-        error "eco hold: the router gave held net $name wires of its own"
-    }
-    $wire attach $net
-    foreach guide $guides {
-        lassign $guide layer via_layer x1 y1 x2 y2 congested to_term jumper
-        set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-        $new setIsConnectedToTerm $to_term
-        $new setIsJumper $jumper
-    }
-    dict unset ::held_nets $name
-    return $net
-}
-
-proc release_held_nets {} {
-    set changed {}
-    foreach name [dict keys $::held_nets] {
-        set shapes [lindex [dict get $::held_nets $name] 1]
-        set net [release_net $name]
-        if {[$net getWire] eq "NULL" || [wire_shapes [$net getWire]] ne $shapes} {
-            lappend changed $name
-        }
-    }
-    if {$changed ne ""} {
-        error "eco hold: [llength $changed] held nets lost or changed their wires, [lindex $changed 0] first"
-    }
-}
-
-# The nets of a detailed routing report's violations.
-proc violation_nets {report} {
-    set file [open $report]
-    set nets {}
-    foreach line [split [read $file] \n] {
-        if {[regexp {^\s*srcs:} $line]} {
-            foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-                dict set nets $name 1
-            }
-        }
-    }
-    close $file
-    return [dict keys $nets]
-}
-
 # The wires of every net that the round touched, or whose pins changed or moved, are removed and the
-# nets routed again; the rest keep their wires. Held wires that pass where a new route must go, most
-# of them on M2 over the new cells, leave violations that the router cannot mend, so the routing goes
-# in passes: a short one of three iterations with every wired net held, after which each held net in a
-# violation joins the free set, keeping its wires but free to be routed again, and then passes to the
-# router's end with the free set grown by each pass's violations. The nets routed in a pass stay free.
-# The router can stop on a pin without an access point (DRT-1231); that pin's net joins the free set
-# with its wires removed, and the pass runs again.
+# nets routed again; the rest keep their wires. The router can stop on a pin without an access point
+# (DRT-1231) on a net that the round did not touch; that net's wires are removed and it routes again.
 proc route_changed {label touched} {
     set block [ord::get_db_block]
     set rerouted 0
@@ -504,83 +361,31 @@ proc route_changed {label touched} {
     global_connect
     # A checkpoint of the globally routed round, from which a detailed routing can be restarted alone.
     write_db [file rootname $::env(STAGE_OUTPUT)]_${label}_groute.odb
-    route_held $label
-}
-
-proc route_held {label} {
-    set block [ord::get_db_block]
-    # The nets without wires are the ones to route, and they stay free in every pass.
-    set ::free_nets {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL"} {
-            dict set ::free_nets [$net getName] 1
-        }
-    }
-    set passes {2 64 64 64}
-    set pass 0
-    set stops 0
-    while {$pass < [llength $passes]} {
-        set end_iteration [lindex $passes $pass]
-        incr pass
-        # A net that the last pass held and this one frees has no access points; pin access with every
-        # net a signal net gives them back (without it the router stops with DRT-0218, a guide not
-        # connected to its pins). Pass routing without pin access of its own was far slower: its first
-        # iteration took 15 minutes instead of 4.
-        if {$pass > 1} {
-            pin_access
-        }
-        puts "eco $label: pass $pass, [hold_wired_nets], [dict size $::free_nets] nets free"
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
         set routing ""
-        set report $::report_dir/eco_${label}_pass${pass}_drc.rpt
-        set failed [catch {tee -variable routing [list detailed_route -output_drc $report -drc_report_iter_step 1 \
-            -droute_end_iter $end_iteration -verbose 1]} message]
+        set failed [catch {tee -variable routing [list detailed_route -output_drc $::report_dir/eco_${label}_drc.rpt -drc_report_iter_step 1 \
+            -droute_end_iter 64 -verbose 1]} message]
         set counts [regexp -all -inline {Number of violations = (\d+)} $routing]
-        puts "eco $label: pass $pass, violations by iteration: [join [lmap {match count} $counts {set count}] {, }]"
-        if {$failed} {
-            set pins [regexp -all -inline {Pin (\S+) does not have access point} $routing]
-            if {$message ne "DRT-1231" || $pins eq "" || [incr stops] > 3} {
-                release_held_nets
-                error $message
-            }
-            foreach {match pin} $pins {
-                set split [string last / $pin]
-                set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-                set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-                set name [$net getName]
-                if {[dict exists $::held_nets $name]} {
-                    release_net $name
-                }
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                }
-                dict set ::free_nets $name 1
-                puts "eco $label: pass $pass stopped on $pin; $name is free and routed again without its wires"
-            }
-            release_held_nets
-            incr pass -1
-            continue
-        }
-        set violations [lindex $counts end]
-        set held_in_violations {}
-        foreach name [violation_nets $report] {
-            if {[dict exists $::held_nets $name]} {
-                lappend held_in_violations $name
-            }
-        }
-        release_held_nets
-        if {$violations == 0} {
+        puts "eco $label: routing $attempt, violations by iteration: [join [lmap {match count} $counts {set count}] {, }]"
+        if {!$failed} {
             return
         }
-        puts "eco $label: pass $pass left $violations violations, [llength $held_in_violations] held nets among their nets"
-        if {$held_in_violations eq ""} {
-            error "eco $label: $violations violations remain on free nets alone after pass $pass"
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $routing]
+        if {$message ne "DRT-1231" || $pins eq ""} {
+            error $message
         }
-        foreach name $held_in_violations {
-            dict set ::free_nets $name 1
+        foreach {match pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            puts "eco $label: routing again without the wires of [$net getName], for $pin"
         }
     }
-    error "eco $label: detailed routing still has violations after [llength $passes] passes"
+    error "eco $label: detailed routing still fails after 4 attempts"
 }
 
 # Extraction runs in a session of its own on a written database (see extract_spef.tcl).
