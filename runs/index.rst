@@ -307,6 +307,18 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - 8,960.8 base, 9,060.0 ECO
      - Release 1.2 run
 
+   * - held routing trials: the ECO's changed nets routed with the other wires held; first repair on the
+       patch's estimated wires
+     - 0247dec to a10d1fd
+     - ECO routing stage (attempts stopped in routing)
+     - -115.9 at the first timing, +4.2 after the first repair
+     - -1,102.2, then 0
+     - -13.3, then +5.1
+     -
+     - 2,599 left after a second held pass's first iteration (stopped)
+     -
+     - Held routing trials
+
 ``runs/signoff.csv`` holds the main figures of run "Release 1.1 run"; ``signoff run --record`` wrote it
 (through ``make signoff SIGNOFF_FLAGS=--record``), and the sign-off's record check compares later runs
 with it.

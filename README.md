@@ -233,12 +233,20 @@ Before the release run:
 - Trial 8 (the first two fixes without the port flop's place) was stopped in its first routing: the
   rebuild event's flop lay north of the macro row, 110 um from its compare gates, and its port path missed
   setup by 35.7 ps after the first repair.
-- Weakness (design review R38): the first repair times the patch's new nets without wires, since reading
-  the release's extraction drops the placement estimates; the first round's extraction and the second
-  round catch what it misses, at the cost of a second detailed routing.
+- Weakness (design review R38), in the flow of d819454: the first repair times the patch's new nets
+  without wires, since reading the release's extraction drops the placement estimates; the first round's
+  extraction and the second round catch what it misses, at the cost of a second detailed routing. Since
+  commit 431cae3 the routing stage reads the release's extraction with the placement estimate of every
+  net that it lacks (1,468 nets; the first timing then reads setup -115.9 ps and hold -13.3 ps, which the
+  first repair mends); whether that spares the second round is open (run record "Held routing trials").
+- Tried after the release run (run record "Held routing trials"): routing only the changed nets with every
+  other wired net held as a special net. Its first iteration took 4 minutes instead of 17, but the held
+  wires over the new cells left violations that only freeing those nets mends, and a second pass with them
+  free cost what the unheld routing's first iterations cost, so the flow routes unheld again.
 - Next: a flow that ends the ECO's sign-off within 160 minutes of the base's final database (plan,
   section "Run time"; design review R39), its development run and views, then a release run of that
-  commit within 5 hours.
+  commit within 5 hours. The development run of the current flow (first repair on the patch's estimated
+  wires) has not run to its end.
 - Not run: a release run within the 5-hour budget.
 
 ## Release 1.1
