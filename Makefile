@@ -32,6 +32,10 @@ ci: test-model check-function eco-function flow-ci
 # starts on the base's final database, beside the base's GDS, views and sign-off; its own sign-off,
 # checks and fault runs follow it. The views of each corner and mode are written side by side. Each writes its own folder and log; every one runs even when
 # another fails, and the target fails if any of them did.
+# The base's GDS, views, sign-off, own checks and fault runs run beside the ECO's routing, which is the
+# run's longest chain, and slowed its first detailed routing by 13 minutes in run "Release 1.2 run"; they
+# run at a lower priority, which changes no result, since they have about 70 minutes to spare.
+BASE_NICE := nice -n 10
 ECO_CHECKS := CHECK_ODB=$(ECO_FLOW)/final.odb CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_SPEF=$(ECO_FLOW)/final.spef \
 	CHECK_FLOORPLAN_ODB=$(FLOW_BUILD)/2_2_floorplan.odb CHECK_VIEWS=$(ECO_VIEWS) CHECK_DESIGN=$(ECO_SRC)/design.json CHECK_BIST_FLAGS=--counters
 signoff:
@@ -40,12 +44,12 @@ signoff:
 	$(MAKE) --no-print-directory final || { wait $$eco_synth_pid; exit 1; }; \
 	wait $$eco_synth_pid || status=1; \
 	$(MAKE) --no-print-directory -j3 eco eco-views > build/eco.log 2>&1 & eco_pid=$$!; \
-	$(MAKE) --no-print-directory -j3 gds views || status=1; \
-	signoff run $(CONFIG) --out build/signoff $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & signoff_pid=$$!; \
-	$(MAKE) --no-print-directory own-checks CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
+	$(BASE_NICE) $(MAKE) --no-print-directory -j3 gds views || status=1; \
+	$(BASE_NICE) signoff run $(CONFIG) --out build/signoff $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & signoff_pid=$$!; \
+	$(BASE_NICE) $(MAKE) --no-print-directory own-checks CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
 		CHECK_SPEF=$(FLOW_BUILD)/final.spef CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-final \
 		> build/own-checks.log 2>&1 & checks_pid=$$!; \
-	$(MAKE) --no-print-directory check-own-faults CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
+	$(BASE_NICE) $(MAKE) --no-print-directory check-own-faults CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
 		CHECK_BUILD=build/checks-faults > build/own-faults.log 2>&1 & faults_pid=$$!; \
 	wait $$eco_pid || status=1; \
 	date -u +"counter ECO and its views ended %FT%TZ" >> $(FLOW_BUILD)/stage_times.txt; \
