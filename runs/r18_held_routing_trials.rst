@@ -90,5 +90,21 @@ above, whose stages up to the routing are the current flow's:
 
 against ``eco patch`` setup +7.9 ps, hold -23.0 ps at 57 endpoints and 107 slew violations, and 1,517
 nets to route, without it (development run). The 982 unannotated drivers are nets that the estimate has
-no wires for either. Whether the first round's extraction then needs no second round is open: the routing
-stage with it (unheld) was started at 13:38 UTC and is recorded below as far as it ran.
+no wires for either.
+
+Whether the first round's extraction then needs no second round is open. The routing stage of the current
+flow (unheld, with the estimates) started at 13:38 UTC and gave the lines above; in its first detailed
+routing iteration the kernel's out-of-memory killer ended it (``Out of memory: Killed process ...
+(openroad.bin)``, 16 GB resident), when a ``make -n signoff`` meant to print the sign-off target's
+commands ran its recipe instead (a recipe that calls ``$(MAKE)`` runs under ``-n``) and started both
+sign-off configurations beside it. Those runs were stopped; their folders are outputs only.
+
+Held pass with free nets routed afresh
+--------------------------------------
+
+Started beside the routing stage above, at 4 threads, on the first checkpoint of the attempts above (with
+the estimates, 1,501 nets to route): the 860 nets with M1 or M2 shapes over a new cell are free before
+the first pass, and every free net's wires are removed before each pass, so that no free net carries
+routing into it. 65,546 nets held with 1,257,664 shapes; the first iteration ended with 9,969 violations
+(beside the sign-off runs above, at 4 threads). Its later iterations are in the section "Results at
+landing" as far as they ran.
