@@ -245,8 +245,10 @@ Before the release run:
   free cost what the unheld routing's first iterations cost, so the flow routes unheld again.
 - Next: a flow that ends the ECO's sign-off within 160 minutes of the base's final database (plan,
   section "Run time"; design review R39), its development run and views, then a release run of that
-  commit within 5 hours. The development run of the current flow (first repair on the patch's estimated
-  wires) has not run to its end.
+  commit within 5 hours. The current flow (commit 8afe627) has the first repair on the patch's estimated
+  wires and runs the base's GDS, views, sign-off, own checks and fault runs at a lower priority (nice 10)
+  beside the ECO's routing; its development run has not run to its end (its routing stage was ended by
+  the out-of-memory killer, run record "Held routing trials"), so it has no views or record rows yet.
 - Not run: a release run within the 5-hour budget.
 
 ## Release 1.1
