@@ -105,6 +105,18 @@ Held pass with free nets routed afresh
 Started beside the routing stage above, at 4 threads, on the first checkpoint of the attempts above (with
 the estimates, 1,501 nets to route): the 860 nets with M1 or M2 shapes over a new cell are free before
 the first pass, and every free net's wires are removed before each pass, so that no free net carries
-routing into it. 65,546 nets held with 1,257,664 shapes; the first iteration ended with 9,969 violations
-(beside the sign-off runs above, at 4 threads). Its later iterations are in the section "Results at
-landing" as far as they ran.
+routing into it. 65,546 nets held with 1,257,664 shapes. Pass 1, five iterations, at 4 threads, beside
+the sign-off runs above and then a CI run:
+
+.. code-block:: text
+
+   iteration          0      1      2      3      4
+   violations     9,969  2,712  2,244  1,167    786
+   wall time      23:04  15:07   5:09   6:50   3:55      (pin access 7:17 before)
+
+85 held nets were among the 786 violations' nets, against 289 after four iterations with no net free
+beforehand, and the count fell about as the unheld routing's did (946 and 473 at iterations 3 and 4). Its
+second pass, which routes the free nets afresh again with those 85 free, repeats the first pass's work;
+it was stopped at landing without a result. A pass that keeps the last pass's routes while freeing only
+the named nets would carry routing into the pass, which made the earlier second pass slow. Not measured
+at 12 threads alone.
