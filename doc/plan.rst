@@ -503,9 +503,11 @@ the development run. Where the time goes, and the levers (design review R39):
   with the other wires held (the sign-off command's notes on closing, section "ECOs") was tried and gave
   no gain (run record "Held routing trials"): its first iteration took 4 minutes instead of 17, but held
   wires over the new cells left violations that only freeing those nets mends, and a pass with them free
-  costs what the unheld routing's first iterations cost. Left to try: such a pass with every free net's
-  wires removed, and the base's sign-off, own checks and fault runs at a lower priority than the ECO's
-  routing, which they slowed by 13 minutes.
+  costs what the unheld routing's first iterations cost. A held pass with the nets over the new cells free
+  beforehand and routed afresh fell to 786 violations in five iterations, 85 held nets among their nets,
+  at 4 threads; its time alone at 12 threads, and a way to end its last violations without a full second
+  pass, are not known. The base's sign-off, own checks and fault runs, which slowed the ECO's first
+  routing by 13 minutes, now run at a lower priority (nice 10) than the ECO.
 
 Test
 ----
