@@ -99,9 +99,13 @@ Open:
 - DRT-1231 in an ECO routing is still handled by removing that net's wires and routing again; it did not
   occur in the release run, and its cause is not known.
 - Release 1.2 (counter ECO): its release run took 5 hours 53 minutes (353 minutes) from an empty build, over the 5-hour
-  budget, though both configurations passed sign-off (design review R39; plan, section "Run time"). The
-  ECO's first repair still times the patch's new nets without wires (design review R38), which costs a
-  second routing round. Section "Release 1.2" lists what is open.
+  budget, though both configurations passed sign-off (design review R39; plan, section "Run time"). In
+  that flow the ECO's first repair timed the patch's new nets without wires (design review R38), which
+  cost a second routing round; the current flow adds their placement estimates, untried to the end.
+  Routing the changed nets with the other wires held was tried and gave no gain (run record "Held routing
+  trials"). Section "Release 1.2" lists what is open.
+- CI: `.ci/run` in a clean clone of 8afe627 with an empty HOME passed in 31.4 minutes, over the aim of
+  20, beside a routing trial.
 - A run's sign-off fails `rebuilt` until the views that it wrote are committed, so a release is the run's
   commit plus its views, judged by `signoff run --release`.
 
