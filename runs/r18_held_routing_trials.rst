@@ -43,7 +43,7 @@ shapes, none of odd width), 12 threads:
    wall time      17.2 min first iteration alone; 27:54, 15:42, 2:37, 3:43, 2:53 beside the base's sign-off
                   (pin access 7:35 before)
 
-After four iterations the 1,533 violations (644 shorts, 458 of them on M2; 576 end-of-line keep-outs;
+A trial of the same at 6 threads gave the same counts, and after its four iterations the 1,533 violations (644 shorts, 458 of them on M2; 576 end-of-line keep-outs;
 120 metal spacing; 120 end-of-line spacing; 46 cut spacing) named 289 held nets, most of them with wires
 over the new cells, which a held net cannot leave. Freeing by geometry before the routing covers them only
 in part:
