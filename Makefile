@@ -29,13 +29,17 @@ ci: test-model check-function eco-function flow-ci
 # The base flow to GDS, then the signoff command on every check, the project's own checks on the
 # final database and netlist, and their runs on damaged inputs, side by side, since none reads
 # another's result. The counter ECO's synthesis runs beside the base flow, and the rest of the ECO
-# starts on the base's final database, beside the base's GDS, views and sign-off; its own sign-off,
-# checks and fault runs follow it. The views of each corner and mode are written side by side. Each writes its own folder and log; every one runs even when
-# another fails, and the target fails if any of them did.
+# starts on the base's final database, beside the base's GDS, views and sign-off. The ECO's sign-off
+# starts once its GDS, abstract and timing models are written, which are all that it reads of the
+# views; its SDC views with their checks, its own checks and its fault runs run beside it. The views of
+# each corner and mode are written side by side. Each job writes its own folder and log; every one runs
+# even when another fails, and the target fails if any of them did.
 # The base's GDS, views, sign-off, own checks and fault runs run beside the ECO's routing, which is the
 # run's longest chain, and slowed its first detailed routing by 13 minutes in run "Release 1.2 run"; they
-# run at a lower priority, which changes no result, since they have about 70 minutes to spare.
-BASE_NICE := nice -n 10
+# run at a lower priority, which changes no result, since they have about 70 minutes to spare. So do the
+# ECO's SDC views, own checks and fault runs beside the ECO's sign-off, whose single-threaded timing
+# audits are the run's last and longest step.
+SIDE_NICE := nice -n 10
 ECO_CHECKS := CHECK_ODB=$(ECO_FLOW)/final.odb CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_SPEF=$(ECO_FLOW)/final.spef \
 	CHECK_FLOORPLAN_ODB=$(FLOW_BUILD)/2_2_floorplan.odb CHECK_VIEWS=$(ECO_VIEWS) CHECK_DESIGN=$(ECO_SRC)/design.json CHECK_BIST_FLAGS=--counters
 signoff:
@@ -43,26 +47,28 @@ signoff:
 	$(MAKE) --no-print-directory eco-synth $(ECO_FLOW)/generic_eco.json > build/eco-synth.log 2>&1 & eco_synth_pid=$$!; \
 	$(MAKE) --no-print-directory final || { wait $$eco_synth_pid; exit 1; }; \
 	wait $$eco_synth_pid || status=1; \
-	$(MAKE) --no-print-directory -j3 eco eco-views > build/eco.log 2>&1 & eco_pid=$$!; \
-	$(BASE_NICE) $(MAKE) --no-print-directory -j3 gds views || status=1; \
-	$(BASE_NICE) signoff run $(CONFIG) --out build/signoff $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & signoff_pid=$$!; \
-	$(BASE_NICE) $(MAKE) --no-print-directory own-checks CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
+	$(MAKE) --no-print-directory -j3 eco eco-views-signoff > build/eco.log 2>&1 & eco_pid=$$!; \
+	$(SIDE_NICE) $(MAKE) --no-print-directory -j3 gds views || status=1; \
+	$(SIDE_NICE) signoff run $(CONFIG) --out build/signoff $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & signoff_pid=$$!; \
+	$(SIDE_NICE) $(MAKE) --no-print-directory own-checks CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
 		CHECK_SPEF=$(FLOW_BUILD)/final.spef CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-final \
 		> build/own-checks.log 2>&1 & checks_pid=$$!; \
-	$(BASE_NICE) $(MAKE) --no-print-directory check-own-faults CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
+	$(SIDE_NICE) $(MAKE) --no-print-directory check-own-faults CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
 		CHECK_BUILD=build/checks-faults > build/own-faults.log 2>&1 & faults_pid=$$!; \
 	wait $$eco_pid || status=1; \
-	date -u +"counter ECO and its views ended %FT%TZ" >> $(FLOW_BUILD)/stage_times.txt; \
+	date -u +"counter ECO, its GDS, abstract and timing models ended %FT%TZ" >> $(FLOW_BUILD)/stage_times.txt; \
 	signoff run $(ECO_CONFIG) --out build/signoff-eco $(SIGNOFF_FLAGS) > build/signoff-eco.log 2>&1 & eco_signoff_pid=$$!; \
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECKS) CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-eco \
+	{ $(SIDE_NICE) $(MAKE) --no-print-directory -j3 eco-views && $(SIDE_NICE) $(MAKE) --no-print-directory check-eco-sdc-fault; } \
+		> build/eco-sdc.log 2>&1 & eco_sdc_pid=$$!; \
+	$(SIDE_NICE) $(MAKE) --no-print-directory own-checks $(ECO_CHECKS) CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-eco \
 		> build/own-checks-eco.log 2>&1 & eco_checks_pid=$$!; \
-	{ $(MAKE) --no-print-directory check-own-faults $(ECO_CHECKS) CHECK_BUILD=build/checks-eco-faults \
-		&& $(MAKE) --no-print-directory check-eco-sdc-fault; } > build/own-faults-eco.log 2>&1 & eco_faults_pid=$$!; \
-	for pid in $$signoff_pid $$checks_pid $$faults_pid $$eco_signoff_pid $$eco_checks_pid $$eco_faults_pid; do \
+	$(SIDE_NICE) $(MAKE) --no-print-directory check-own-faults $(ECO_CHECKS) CHECK_BUILD=build/checks-eco-faults \
+		> build/own-faults-eco.log 2>&1 & eco_faults_pid=$$!; \
+	for pid in $$signoff_pid $$checks_pid $$faults_pid $$eco_signoff_pid $$eco_sdc_pid $$eco_checks_pid $$eco_faults_pid; do \
 		wait $$pid || status=1; \
 	done; \
 	for log in build/eco-synth.log build/signoff.log build/own-checks.log build/own-faults.log build/eco.log \
-		build/signoff-eco.log build/own-checks-eco.log build/own-faults-eco.log; do echo "== $$log"; cat $$log; done; \
+		build/signoff-eco.log build/eco-sdc.log build/own-checks-eco.log build/own-faults-eco.log; do echo "== $$log"; cat $$log; done; \
 	date -u +"sign-off, own checks and fault runs ended %FT%TZ" >> $(FLOW_BUILD)/stage_times.txt; \
 	exit $$status
 

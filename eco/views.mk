@@ -11,11 +11,16 @@ ECO_SDC := $(foreach mode,$(MODES),$(ECO_VIEWS)/masirah_ere_$(mode).sdc)
 ECO_SDC_CHECKS := $(foreach mode,$(MODES),$(ECO_VIEWS)/sdc_check/$(mode).log)
 ECO_VIEW_ENV := THREADS=$(THREADS) FLOW_SCRIPTS=$(CURDIR)/$(FLOW_SCRIPTS) VIEW_ODB=$(ECO_ODB)
 
-.PHONY: eco-views eco-views-commit check-eco-sdc check-eco-sdc-fault
+.PHONY: eco-views eco-views-signoff eco-views-commit check-eco-sdc check-eco-sdc-fault
 
 eco-views: $(ECO_VIEWS)/masirah_ere.gds $(ECO_VIEWS)/masirah_ere.lef $(ECO_LIBERTY) $(ECO_SPEF) $(ECO_SDC) $(ECO_SDC_CHECKS)
 	@ls -l $(ECO_VIEWS)
 	@grep -h "^PASS" $(ECO_SDC_CHECKS)
+
+# The views that the ECO's sign-off (its rebuilt item) and own checks (views) read: the layout, the
+# abstract with the netlists, and the timing models with the parasitics that they are written from.
+# make signoff writes the SDC views and their checks beside the ECO's sign-off, since neither reads them.
+eco-views-signoff: $(ECO_VIEWS)/masirah_ere.gds $(ECO_VIEWS)/masirah_ere.lef $(ECO_LIBERTY) $(ECO_SPEF)
 
 # Release 1.2's committed views are the ECO database's; views/ keeps release 1.1's, which the base's
 # sign-off holds equal to its rebuilt ones.
