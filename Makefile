@@ -40,6 +40,14 @@ ci: test-model check-function eco-function flow-ci
 # ECO's SDC views, own checks and fault runs beside the ECO's sign-off, whose single-threaded timing
 # audits are the run's last and longest step.
 SIDE_NICE := nice -n 10
+# The ECO's first detailed routing spends half its time in two sweeps over the whole die (its first two
+# iterations), which every thread works on; the later iterations work on few regions, largely on one
+# thread. In run "Release 1.2 run" the first sweep took 27.9 minutes beside the base's sign-off, own
+# checks and fault runs, against 13.6 alone in the development run of commit 9c21287, where the third
+# iteration began 43 minutes after the base's final database. So those three start once the router
+# begins its third iteration (or the ECO has ended); the base's sign-off, 59 to 72 minutes in earlier
+# runs, then still ends about half an hour before the ECO's.
+ECO_SWEEPS_DONE := Start 2nd optimization iteration
 ECO_CHECKS := CHECK_ODB=$(ECO_FLOW)/final.odb CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_SPEF=$(ECO_FLOW)/final.spef \
 	CHECK_FLOORPLAN_ODB=$(FLOW_BUILD)/2_2_floorplan.odb CHECK_VIEWS=$(ECO_VIEWS) CHECK_DESIGN=$(ECO_SRC)/design.json CHECK_BIST_FLAGS=--counters
 signoff:
@@ -49,6 +57,7 @@ signoff:
 	wait $$eco_synth_pid || status=1; \
 	$(MAKE) --no-print-directory -j3 eco eco-views-signoff > build/eco.log 2>&1 & eco_pid=$$!; \
 	$(SIDE_NICE) $(MAKE) --no-print-directory -j3 gds views || status=1; \
+	while kill -0 $$eco_pid 2>/dev/null && ! grep -qs "$(ECO_SWEEPS_DONE)" $(ECO_FLOW)/eco_2_route.log; do sleep 20; done; \
 	$(SIDE_NICE) signoff run $(CONFIG) --out build/signoff $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & signoff_pid=$$!; \
 	$(SIDE_NICE) $(MAKE) --no-print-directory own-checks CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
 		CHECK_SPEF=$(FLOW_BUILD)/final.spef CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-final \
