@@ -88,17 +88,25 @@ $(ECO_FLOW)/eco_2_route.odb: $(ECO_FLOW)/eco_1_patch.odb $(ECO_FLOW)/eco_1_patch
 	echo "eco_2_route $$(( $$(date +%s) - start )) s at $(THREADS) threads, ended $$(date -u +%FT%TZ)" >> $(ECO_FLOW)/stage_times.txt
 
 # FILL, FINAL DATABASE AND GDS
-# The base's own fill and final scripts.
+# The base's own fill script, and its final script in two sessions: the database, DEF, netlist and
+# extraction first, then the timing report beside the GDS and the views, which read only the first's
+# files (about 3 minutes off the run's longest chain in run "Release 1.2 run").
 $(ECO_FLOW)/eco_3_fill.odb: $(ECO_FLOW)/eco_2_route.odb $(FLOW_SCRIPTS)/fill.tcl
 	$(STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ openroad -no_init -no_splash -exit -threads $(THREADS) \
 		$(FLOW_SCRIPTS)/fill.tcl > $(ECO_FLOW)/eco_3_fill.log 2>&1 || { tail -20 $(ECO_FLOW)/eco_3_fill.log; exit 1; }
 
-$(ECO_FLOW)/final.odb: $(ECO_FLOW)/eco_3_fill.odb $(FLOW_SCRIPTS)/final.tcl $(LATE_INPUTS)
+$(ECO_FLOW)/final.odb: $(ECO_FLOW)/eco_3_fill.odb eco/final.tcl
 	@start=$$(date +%s); \
 	$(ECO_STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ openroad -no_init -no_splash -exit -threads $(THREADS) \
-		$(FLOW_SCRIPTS)/final.tcl > $(ECO_FLOW)/final.log 2>&1 || { tail -20 $(ECO_FLOW)/final.log; exit 1; }; \
+		eco/final.tcl > $(ECO_FLOW)/final.log 2>&1 || { tail -20 $(ECO_FLOW)/final.log; exit 1; }; \
 	echo "eco final $$(( $$(date +%s) - start )) s at $(THREADS) threads, ended $$(date -u +%FT%TZ)" >> $(ECO_FLOW)/stage_times.txt
-	cat $(ECO_FLOW)/reports/final.rpt | head -12
+
+$(ECO_FLOW)/reports/final.rpt: $(ECO_FLOW)/final.odb eco/final_report.tcl $(LATE_INPUTS)
+	@start=$$(date +%s); \
+	$(ECO_STAGE_ENV) STAGE_OUTPUT=$< openroad -no_init -no_splash -exit -threads $(THREADS) \
+		eco/final_report.tcl > $(ECO_FLOW)/final_report.log 2>&1 || { tail -20 $(ECO_FLOW)/final_report.log; exit 1; }; \
+	echo "eco final report $$(( $$(date +%s) - start )) s at $(THREADS) threads, ended $$(date -u +%FT%TZ)" >> $(ECO_FLOW)/stage_times.txt
+	head -12 $@
 
 $(ECO_FLOW)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	@mkdir -p $(@D)
@@ -113,7 +121,7 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb $(ECO_FLOW)/klayout.lyt
 	if grep -i "warn\|error" $(ECO_FLOW)/gds.log | grep -v "Matches GDS_ALLOW_EMPTY\|DEF UNITS does not match"; then exit 1; fi
 	mv $(ECO_FLOW)/final.part.gds $@
 
-eco: $(ECO_FLOW)/final.gds
+eco: $(ECO_FLOW)/final.gds $(ECO_FLOW)/reports/final.rpt
 
 # FUNCTION CHECKS OF THE PATCHED COPY
 eco-function: $(ECO_SRC)/design.json
