@@ -318,6 +318,16 @@ One row a run that decided something. Slack in ps at the slow corner, area is st
      - 2,599 left after a second held pass's first iteration (stopped)
      -
      - Held routing trials
+   * - counter ECO, one-round development run: first repair on the patch's estimated wires
+     - 843a2bc
+     - ECO sign-off (SIGNOFF PASS)
+     - +5.4 (sign-off +5.373)
+     - 0
+     - +2.0 (sign-off +1.97 at FF)
+     - 0
+     - 0
+     - 9,058.2
+     - Counter ECO, one-round development run
 
 ``runs/signoff.csv`` holds the main figures of run "Release 1.1 run"; ``signoff run --record`` wrote it
 (through ``make signoff SIGNOFF_FLAGS=--record``), and the sign-off's record check compares later runs
