@@ -372,11 +372,13 @@ and no 32-bit read can tear. Its findings:
      - The routing stage writes the placement's estimates to SPEF (``estimate_parasitics -spef_file``)
        and reads, at each corner, the release's extraction with the estimate of every net that it lacks
        added (``eco/merge_spef.py``; 1,468 nets, which leaves 982 drivers unannotated, as before the
-       patch). On the first routing stage run with it (run record "Held routing trials") the first timing
-       read setup -115.9 ps at 28 endpoints, hold -13.3 ps at 12 and 157 slew violations, against +7.9
-       ps, -23.0 ps at 57 and 107 without it, and the first repair mended them. Whether the second round is
-       spared is open until a full routing stage has run with it.
-     - the routing stage's log (``merge spef`` and ``eco patch`` lines); the first round's extraction
+       patch). With it the first timing read setup -115.9 ps at 28 endpoints, hold -13.3 ps at 12 and 157
+       slew violations, against +7.9 ps, -23.0 ps at 57 and 107 without it, and the first repair mended
+       them. In run "Counter ECO, one-round development run" the first round's extraction then read setup
+       +5.4 ps and hold +2.0 ps, shift hold included, so the second round did not run, and the ECO's
+       sign-off passed.
+     - the routing stage's log (``merge spef``, ``eco patch`` and ``eco round1`` lines); sign-off's slack
+       item on that run
    * - R39
      - The release run over its 5-hour budget
      - The plan's run-time estimate for release 1.2 (282 minutes) took the base's flow at 72 minutes to its
@@ -384,11 +386,16 @@ and no 32-bit read can tear. Its findings:
        ECO after it, with its sign-off, kept the development run's chain (two routing rounds, views, then
        sign-off), so the run came to 5 hours 53 minutes (353 minutes).
      - serious
-     - Open. The plan's section "Run time" lists where the ECO's time goes and the levers. Routing the
-       changed nets with every other wired net held as a special net was tried (run record "Held routing
-       trials") and gives no gain: its first iteration took 4 minutes against 17, but the held wires over
-       the new cells left violations that only freeing those nets mends, and a second pass with them free
-       took 12 minutes for its first iteration and ended it with 2,599 violations, more than the first
-       pass left; the flow routes unheld. The first repair now sees the patch's wires (R38), which may
-       spare the second round, and a full development run of that flow is next.
-     - stage times of the run records "Release 1.2 run" and "Held routing trials"
+     - Open until a release run ends within 5 hours. The plan's section "Run time" lists where the ECO's
+       time goes. Routing the changed nets with every other wired net held as a special net was tried (run
+       record "Held routing trials") and gives no gain: its first iteration took 4 minutes against 17, but
+       the held wires over the new cells left violations that only freeing those nets mends, and a second
+       pass with them free took 12 minutes for its first iteration and ended it with 2,599 violations, more
+       than the first pass left; the flow routes unheld. Since then: the first repair sees the patch's
+       wires (R38), which spared the second round; the ECO's sign-off starts once its GDS, LEF and Liberty
+       are written, with the SDC views, its own checks and fault runs beside it at nice 10; the ECO's final
+       report runs beside the views; and the base's sign-off, own checks and fault runs wait, at nice 10,
+       until the ECO's router begins its third iteration. The one-round development run's stages add up to
+       135.6 minutes after the base's final database, against the 160 that remain.
+     - stage times of the run records "Release 1.2 run", "Held routing trials" and "Counter ECO, one-round
+       development run"

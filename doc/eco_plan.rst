@@ -184,7 +184,10 @@ repair after the move, the rebuild event's path from ``rd1_addr[3]`` missed setu
 first buffer (a hold buffer or the input buffer), the earliest buffered copy of the input, so the port
 keeps its buffer as its only load and the first repair times the path. Those nets are left out of the
 retapping above.
-Fill, the final database, the GDS and the views follow with the base's own scripts.
+Fill, the final database, the GDS and the views follow with the base's own scripts. The base's final
+script is run in two sessions, since the base's scripts stay as they are: the database, DEF, netlist and
+extraction first, then its timing report beside the GDS and the views, which read only the first's files
+(plan, section "Run time").
 
 Frozen design and targets
 -------------------------

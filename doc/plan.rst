@@ -430,84 +430,93 @@ fourth pass's build) and of run "Late-register ECO stage", against the budget of
 Each stage appends its wall time to ``build/flow/stage_times.txt``.
 
 Release 1.2 adds the counter ECO to the same run (ECO plan). The ECO's synthesis runs beside the base's
-flow, the rest of the ECO starts on the base's final database, beside the base's GDS, views, sign-off, own
-checks and fault runs, and the ECO's own sign-off, checks and fault runs follow it. The ECO's stages, with
-the times of the development run (trial 9, 12 threads, run record "Counter ECO, development run"; the
-synthesis and generic netlists from trial 6, run record "Counter ECO, first runs") and of the release run
-(run record "Release 1.2 run", 12 threads, from an empty build):
+flow, and the rest of the ECO starts on the base's final database. Beside it, at a lower priority (nice
+10), run the base's GDS and views at once, and the base's sign-off, own checks and fault runs once the
+ECO's first detailed routing begins its third iteration, so that its two sweeps over the whole die run
+alone. The ECO's sign-off starts once its GDS, LEF and Liberty are written, the only views that it reads,
+with its SDC views, own checks and fault runs beside it at nice 10. The ECO's stages, with the times of the
+one-round development run (flow of commit 843a2bc, 12 threads, run record "Counter ECO, one-round
+development run") and of the release run of commit d819454 (run record "Release 1.2 run", 12 threads,
+from an empty build):
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - development run
-     - release run
+     - one-round development run
+     - release run of d819454
      - budget, 12 threads
    * - the base to its final database
      - (release 1.1's build)
      - 139.8 min (03:17:34 to 05:37:24 UTC)
-     - 172 min (table above)
+     - 140 min, frozen
    * - synthesis of the patched copy
-     - 2.4 min at 4 threads, beside the base's flow (trial 6)
+     - (earlier build)
      - 2.3 min, beside the base's flow
-     - 3 min
+     - 3 min, beside the base
    * - generic netlists, patch and filtered SPEF
-     - 1.5 min (trial 6; the patch 0.5 min)
-     - generic netlists beside the base's flow; patch 0.4 min
-     - 2 min
-   * - placement, leaves, first repair, first routing and its extraction
-     - 81 min (10 to the router, 59 routing, 12 extraction and timing)
-     - 94 min (12 to the router's global route, 71.8 routing beside the base's sign-off)
-     - 85 min
-   * - second round, where the first's extraction needs it
-     - 35 min (two hold misses)
-     - 42.5 min (the same two misses)
-     - 40 min
-   * - fill, final report, GDS
+     - (earlier build)
+     - 0.4 min after the base
+     - 1 min
+   * - placement, leaves, first repair and global route
+     - 10.4 min (15:30:35 to 15:41:00 UTC)
+     - 12.3 min
+     - 12 min
+   * - first detailed routing: pin access, then iterations
+     - 63.8 min (3.8, then 60.0: the two sweeps 13.6 and 14.5)
+     - 79.4 min (7.6, then 71.8: the sweeps 27.9 and 15.7 beside the base's sign-off)
+     - 66 min
+   * - post-processing, extraction and timing of the first round
+     - 4.6 min (no second round)
+     - about 10 min, then a second round of 42.5 for two hold misses
      - 6 min
-     - 4.5 min to the final report, GDS beside the views
-     - 8 min
-   * - views with standalone SDC, side by side
-     - 13 min
-     - 11.2 min (GDS and views to 08:10:37)
-     - 15 min
-   * - sign-off, own checks and fault runs of the ECO, side by side
-     - 63 min (00:57 to 02:00 UTC, beside a CI run)
-     - 59.9 minutes (08:10:37 to 09:10:31 UTC, beside the ECO's own checks and fault runs)
+   * - fill, final database and extraction
+     - 1.1 min (fill 0.3; the two-session final stage 0.75, timed on its rebuild)
+     - 4.5 min, the final report included
+     - 2 min
+   * - LEF and Liberty, the GDS beside them
+     - about 3 min
+     - 2.4 min (to the last Liberty, 08:01:45)
+     - 4 min
+   * - sign-off beside the SDC views, own checks and fault runs
+     - 52.7 min (17:14:49 to 18:07:31 UTC, beside its own checks and fault runs at nice 10)
+     - 59.9 min (08:10:37 to 09:10:31 UTC, after the SDC views)
      - 60 min
    * - ECO in all, after the base's final database
-     - about 200 min (patch to views 136, then sign-off 63)
-     - 213.1 minutes (05:37:24 to 09:10:31 UTC)
-     - 210 min
+     - 135.6 min, the stages above added
+     - 213.1 min (05:37:24 to 09:10:31 UTC)
+     - 151 min
+   * - run in all
+     -
+     - 352.9 min
+     - 291 min
 
-The release run took 5 hours 53 minutes (353 minutes) from an empty build, over the 5 hours. The estimate of 282 minutes
-that this plan gave before it took the base's flow at 72 minutes to its final database, a figure that no
-run on this machine showed: the base took 139.8 minutes in the release run and 166 in run "Release 1.1
-run" (beside a CI run), against a budget of 172. With the base's 140 minutes, the ECO must end its
-sign-off within 160 minutes of the base's final database; it took 213.1 minutes (05:37:24 to 09:10:31 UTC) here and about 200 in
-the development run. Where the time goes, and the levers (design review R39):
+Where the time goes, and what the order above changes (design review R39):
 
-- Every detailed routing costs at least 13 minutes for its first iteration, whatever the change (17.2
-  minutes alone, 27.9 beside the base's sign-off), and about 25 more for the long tail. The second round,
-  which ran in both runs for the same two hold endpoints (the rebuild event's port path and one scan
-  input), costs 35 to 43 minutes. The first repair now sees the patch's wires and the new leaves' clock
-  arrivals (design review R38), which may spare it; a full development run with that is next.
-- The base's sign-off, own checks and fault runs run beside the ECO's first routing and slowed it by 13
-  minutes; they cannot move later without lengthening the run.
-- The ECO's sign-off takes about an hour, most of it in its timing items (exceptions, clocks, constrained
-  and sdc end together); it can start only once the ECO's views are written, since its rebuilt item reads
-  them.
-- Even with no second round and no contention the chain comes to about 160 minutes after the base's final
-  database (12 to the router, 59 routing, 12 extraction, 5 fill and report, 11 views, 60 sign-off), the
-  whole margin, so a run within 5 hours also needs a shorter ECO routing. Routing only the changed nets
-  with the other wires held (the sign-off command's notes on closing, section "ECOs") was tried and gave
-  no gain (run record "Held routing trials"): its first iteration took 4 minutes instead of 17, but held
-  wires over the new cells left violations that only freeing those nets mends, and a pass with them free
-  costs what the unheld routing's first iterations cost. A held pass with the nets over the new cells free
-  beforehand and routed afresh fell to 786 violations in five iterations, 85 held nets among their nets,
-  at 4 threads; its time alone at 12 threads, and a way to end its last violations without a full second
-  pass, are not known. The base's sign-off, own checks and fault runs, which slowed the ECO's first
-  routing by 13 minutes, now run at a lower priority (nice 10) than the ECO.
+- The base takes 140 minutes to its final database and cannot change, so the ECO must end its sign-off
+  within 160 minutes of it. The one-round development run's stages add up to 135.6 minutes after the
+  base, alone on the machine; with the base's 139.8 and 0.4 for the patch the run would take 276 minutes.
+  In a release run the base's sign-off, own checks and fault runs share the machine with the ECO's later
+  routing iterations, its post-processing and the start of its sign-off, so about 280 to 290 minutes are
+  to be expected. No run has measured the order above from an empty build yet.
+- Every detailed routing costs two sweeps over the whole die, whatever the change (13.6 and 14.5 minutes
+  alone, 27.9 and 15.7 beside the base's sign-off, own checks and fault runs), then about 32 minutes of
+  later iterations, of which the first guides-tiles iteration ran on about one thread for 9 minutes. The
+  base's sign-off, own checks and fault runs therefore wait for the third iteration, at nice 10.
+- The second round ran in both earlier runs for the same two hold endpoints; with the first repair on the
+  patch's estimated wires (design review R38) the first round's extraction showed none, so it did not run.
+- The ECO's sign-off takes 53 to 60 minutes, most of it in its timing audits (``exceptions``, ``clocks``,
+  ``constrained`` and ``sdc`` end together), one thread each, of which ``shift``'s is the longest. It
+  reads only the GDS, LEF and Liberty of the views, so it starts once those are written; the SDC views
+  and their checks (about 9 minutes in run "Release 1.2 run") and the final report (3 to 4 minutes) run
+  beside it.
+- Routing only the changed nets with the other wires held (the sign-off command's notes on closing,
+  section "ECOs") was tried and not adopted (run record "Held routing trials"): its first iteration took 4
+  minutes instead of 17, but held wires over the new cells left violations that only freeing those nets
+  mends, and a pass with them free costs what the unheld routing's first iterations cost. A held pass with
+  the nets over the new cells free beforehand and routed afresh fell to 786 violations in five iterations,
+  85 held nets among their nets, at 4 threads; its time alone at 12 threads, and a way to end its last
+  violations without a full second pass, are not known.
 
 Test
 ----

@@ -90,7 +90,8 @@ $(ECO_FLOW)/eco_2_route.odb: $(ECO_FLOW)/eco_1_patch.odb $(ECO_FLOW)/eco_1_patch
 # FILL, FINAL DATABASE AND GDS
 # The base's own fill script, and its final script in two sessions: the database, DEF, netlist and
 # extraction first, then the timing report beside the GDS and the views, which read only the first's
-# files (about 3 minutes off the run's longest chain in run "Release 1.2 run").
+# files (the final stage took 321 s in one session in run "Counter ECO, one-round development run", and
+# its first session 45 s, with files byte for byte those of the one session).
 $(ECO_FLOW)/eco_3_fill.odb: $(ECO_FLOW)/eco_2_route.odb $(FLOW_SCRIPTS)/fill.tcl
 	$(STAGE_ENV) STAGE_INPUT=$< STAGE_OUTPUT=$@ openroad -no_init -no_splash -exit -threads $(THREADS) \
 		$(FLOW_SCRIPTS)/fill.tcl > $(ECO_FLOW)/eco_3_fill.log 2>&1 || { tail -20 $(ECO_FLOW)/eco_3_fill.log; exit 1; }

@@ -71,6 +71,13 @@ an empty build (its record has the same title); its base's stage databases equal
 ECO's development run's. The other runs are named in the runs table. Hold buffers: 7,260 on the final database (12,736 on run "Late-register ECO
 stage").
 
+The ECO column is release run d819454's, whose flow had two routing rounds. The current flow's
+development run (record "Counter ECO, one-round development run", one round, views and `runs/signoff.csv`
+rows committed) gives for the ECO: setup +5.4 ps (sign-off +5.373), hold +1.97 ps at FF, 63,366 cells
+(9,058.2 um2), cells added 1,124, removed 444, moved and resized 0, nets rerouted 2,883, clock-pin slew
+48.3 ps at TT, memory margin 215.4 and 558.6 ps, own port-skew check 23.7 ps, IR drop 2.85%, power 181.13
+mW; the rest as in the column. The next release run's figures replace the column.
+
 Timing that rests on the fakeram macro views is an estimate, since the kit gives one typical view of the
 macro.
 
@@ -98,12 +105,12 @@ Open:
   `axi_clk` on estimates. Paths between the two are timed and met.
 - DRT-1231 in an ECO routing is still handled by removing that net's wires and routing again; it did not
   occur in the release run, and its cause is not known.
-- Release 1.2 (counter ECO): its release run took 5 hours 53 minutes (353 minutes) from an empty build, over the 5-hour
-  budget, though both configurations passed sign-off (design review R39; plan, section "Run time"). In
-  that flow the ECO's first repair timed the patch's new nets without wires (design review R38), which
-  cost a second routing round; the current flow adds their placement estimates, untried to the end.
-  Routing the changed nets with the other wires held was tried and gave no gain (run record "Held routing
-  trials"). Section "Release 1.2" lists what is open.
+- Release 1.2 (counter ECO): its release run took 5 hours 53 minutes (353 minutes) from an empty build,
+  over the 5-hour budget, though both configurations passed sign-off (design review R39; plan, section
+  "Run time"). In that flow the ECO's first repair timed the patch's new nets without wires (design review
+  R38), which cost a second routing round; the current flow adds their placement estimates, and its
+  development run needed one round. `make signoff` now orders its jobs so that the ECO's chain shares the
+  machine less; no release run has measured it yet. Section "Release 1.2" lists what is open.
 - CI: `.ci/run` in a clean clone of 8afe627 with an empty HOME passed in 31.4 minutes, over the aim of
   20, beside a routing trial.
 - A run's sign-off fails `rebuilt` until the views that it wrote are committed, so a release is the run's
@@ -145,14 +152,17 @@ committed ones equal to the built ones. The integration notes (`doc/integration.
 
 The counter ECO: `make eco` lays out the patched copy (`make eco-src`), synthesises it with the base's
 settings (`make eco-synth`), patches release 1.1's final database and places, repairs and routes it in
-one or two rounds (`eco/eco_route.tcl`), fills and streams the result in `build/eco/flow/`; `make eco-views` writes its views, with standalone SDC, into
-`build/eco/views/`, and `make eco-views-commit` commits its LEF and Liberty files into `eco/counters/views/`;
+one or two rounds (`eco/eco_route.tcl`), fills it and writes its final database and report (`eco/final.tcl`,
+`eco/final_report.tcl`) and streams the result in `build/eco/flow/`; `make eco-views` writes its views,
+with standalone SDC, into `build/eco/views/` (`make eco-views-signoff` only those that the ECO's sign-off
+reads: GDS, LEF and Liberty), and `make eco-views-commit` commits its LEF and Liberty files into `eco/counters/views/`;
 `make eco-frozen-table` writes the sign-off configuration's frozen exceptions from the patch report,
 `make eco-picture` draws the new cells, and `make eco-compare-views` compares the timing models with release
 1.1's. Every stage must run at the thread count of the base's build, since the stage stamps hold it and
 another count rebuilds the base. `make
-signoff` builds the base, then the ECO beside the base's sign-off, then signs off the ECO with
-`signoff/masirah_ere_eco.toml` and runs the own checks and fault runs on its database.
+signoff` builds the base, then the ECO beside the base's GDS, views, sign-off, own checks and fault runs
+(at nice 10, the last three from the ECO router's third iteration on), then signs off the ECO with
+`signoff/masirah_ere_eco.toml` beside its SDC views, own checks and fault runs.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make gds` (each stage restarts from the previous stage's database and reruns only when the content of its
@@ -182,7 +192,7 @@ Release 1.2 adds `COUNTER_CTRL`, `READ_COUNT0`, `READ_COUNT1` and `REBUILD_COUNT
 section "Event counters") as a functional ECO on release 1.1's final database (ECO plan). The base's RTL,
 constraints, testbench, model and flow stay as they are; every change to them is a patch in `eco/counters/`,
 applied to a copy in `build/eco/src/`. The records are "Counter ECO, first runs", "Counter ECO, development
-run" and "Release 1.2 run".
+run", "Release 1.2 run", "Held routing trials" and "Counter ECO, one-round development run".
 
 Release run (record "Release 1.2 run"):
 
@@ -204,10 +214,9 @@ Release run (record "Release 1.2 run"):
   ECO's sign-off configuration with a frozen table and its goals; the views of the ECO's database (LEF
   equal to release 1.1's, Liberty at SS, TT and FF, netlists, SPEF and standalone SDC); integration notes
   with the register map change and the timing models' shifts.
-- Open: the run time (design review R39: the plan's estimate took the base at 72 minutes; the plan's
-  section "Run time" gives the levers, none tried); the second routing round that a first repair without
-  the patch's wires needs (design review R38); release 1.1's open items below, which the frozen base
-  keeps.
+- Open: the run time (design review R39: the plan's estimate took the base at 72 minutes); the second
+  routing round that a first repair without the patch's wires needed (design review R38, fixed in the
+  current flow); release 1.1's open items below, which the frozen base keeps.
 
 Before the release run:
 
@@ -242,18 +251,36 @@ Before the release run:
   extraction and the second round catch what it misses, at the cost of a second detailed routing. Since
   commit 431cae3 the routing stage reads the release's extraction with the placement estimate of every
   net that it lacks (1,468 nets; the first timing then reads setup -115.9 ps and hold -13.3 ps, which the
-  first repair mends); whether that spares the second round is open (run record "Held routing trials").
+  first repair mends), and in the one-round development run the first round's extraction read setup +5.4
+  ps and hold +2.0 ps, so no second round ran.
 - Tried after the release run (run record "Held routing trials"): routing only the changed nets with every
   other wired net held as a special net. Its first iteration took 4 minutes instead of 17, but the held
   wires over the new cells left violations that only freeing those nets mends, and a second pass with them
   free cost what the unheld routing's first iterations cost, so the flow routes unheld again.
-- Next: a flow that ends the ECO's sign-off within 160 minutes of the base's final database (plan,
-  section "Run time"; design review R39), its development run and views, then a release run of that
-  commit within 5 hours. The current flow (commit 8afe627) has the first repair on the patch's estimated
-  wires and runs the base's GDS, views, sign-off, own checks and fault runs at a lower priority (nice 10)
-  beside the ECO's routing; its development run has not run to its end (its routing stage was ended by
-  the out-of-memory killer, run record "Held routing trials"), so it has no views or record rows yet.
-- Not run: a release run within the 5-hour budget.
+- Current flow (commit 843a2bc, then documents): the first repair on the patch's estimated wires; the
+  ECO's final stage in two sessions, its report beside the views; in `make signoff`, the base's GDS and
+  views at nice 10 beside the ECO from the start, the base's sign-off, own checks and fault runs at nice 10
+  once the ECO's router begins its third iteration, and the ECO's sign-off once its GDS, LEF and Liberty
+  are written, with its SDC views, own checks and fault runs beside it at nice 10 (plan, section "Run
+  time").
+- Its development run (record "Counter ECO, one-round development run", 12 threads, on release 1.1's
+  build): first round 1,501 nets, 11,484 violations to 0 in 13 iterations (63.8 minutes with pin
+  access), no second round, routing stage 78.6 minutes; final report setup +5.4 ps, hold +2.0 ps, no slew
+  or capacitance violation, 63,366 cells. Views committed at f734a99 (the LEF still release 1.1's), then
+  `signoff run signoff/masirah_ere_eco.toml --record`: `SIGNOFF PASS masirah_ere_eco: 30 passed; not
+  applicable: antenna, levels, faults, record` in 52.7 minutes, frozen 7 of 7 (cells added 1,124, removed
+  444, resized 0, moved 0, nets rerouted 2,883); every own check passed on its database and every fault
+  run, the SDC view's included, rejected its damaged input. Its stages add up to 135.6 minutes after the
+  base's final database, against the 160 that the 5 hours leave.
+- The integration notes' comparison of the timing models now reads the one-round run's views: read-port
+  setup arcs up to 136.7 ps later at SS, hold arcs -35.4 to +13.0 ps at SS, and `axi_rdata[20]`'s
+  clock-to-output up to 74.0 ps later at SS.
+- The ECO's final stage repeats the base's final script in two files of its own (`eco/final.tcl` and
+  `eco/final_report.tcl`), since the base's scripts are frozen; `duplicates` lists both pairs.
+- Next: a release run of the commit that carries these views and rows, from an empty build, started in a
+  session's first minute.
+- Not run: a release run within the 5-hour budget; `make signoff` in its current order from an empty
+  build.
 
 ## Release 1.1
 
