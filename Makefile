@@ -28,25 +28,23 @@ ci: test-model check-function eco-function flow-ci
 # SIGN-OFF
 # The base flow to GDS, then the signoff command on every check, the project's own checks on the
 # final database and netlist, and their runs on damaged inputs, side by side, since none reads
-# another's result. The counter ECO's synthesis runs beside the base flow, and the rest of the ECO
-# starts on the base's final database, beside the base's GDS, views and sign-off. The ECO's sign-off
-# starts once its GDS, abstract and timing models are written, which are all that it reads of the
-# views; its SDC views with their checks, its own checks and its fault runs run beside it. The views of
-# each corner and mode are written side by side. Each job writes its own folder and log; every one runs
-# even when another fails, and the target fails if any of them did.
-# The base's GDS, views, sign-off, own checks and fault runs run beside the ECO's routing, which is the
-# run's longest chain, and slowed its first detailed routing by 13 minutes in run "Release 1.2 run"; they
-# run at a lower priority, which changes no result, since they have about 70 minutes to spare. So do the
-# ECO's SDC views, own checks and fault runs beside the ECO's sign-off, whose single-threaded timing
-# audits are the run's last and longest step.
+# another's result. The counter ECO's synthesis runs beside the base flow, and the rest of the ECO,
+# the run's longest chain, starts on the base's final database. Each job writes its own folder and log;
+# every one runs even when another fails, and the target fails if any of them did.
+# Beside the ECO's chain the base's jobs run at a lower priority (nice 10), which changes no result:
+# its GDS and views at once, then its sign-off, which must end before the ECO's sign-off can begin, about
+# 80 minutes later (it took 72 minutes in run "Release 1.2 run", beside all the rest). The ECO's first
+# detailed routing spends half its time in two sweeps over the whole die (its first two iterations),
+# which every thread works on; in run "Release 1.2 run" the first sweep took 27.9 minutes beside the
+# base's sign-off, own checks and fault runs, against 13.6 alone in run "Counter ECO, one-round
+# development run". So the base's own checks and fault runs, which compile and simulate on many cores,
+# start once the router begins its third iteration (or the ECO has ended).
+# The ECO's sign-off starts once its GDS, abstract and timing models are written, the only views that it
+# reads, and once the base's sign-off has ended: with both sign-offs in their first minutes beside the
+# own checks and fault runs, the out-of-memory killer ended the ECO's on this machine (47 GB; run
+# record "Counter ECO, one-round development run"). Beside it, at nice 10, run the ECO's final report
+# and then its SDC views and their checks, one session at a time, and its own checks and fault runs.
 SIDE_NICE := nice -n 10
-# The ECO's first detailed routing spends half its time in two sweeps over the whole die (its first two
-# iterations), which every thread works on; the later iterations work on few regions, largely on one
-# thread. In run "Release 1.2 run" the first sweep took 27.9 minutes beside the base's sign-off, own
-# checks and fault runs, against 13.6 alone in the development run of commit 9c21287, where the third
-# iteration began 43 minutes after the base's final database. So those three start once the router
-# begins its third iteration (or the ECO has ended); the base's sign-off, 59 to 72 minutes in earlier
-# runs, then still ends about half an hour before the ECO's.
 ECO_SWEEPS_DONE := Start 2nd optimization iteration
 ECO_CHECKS := CHECK_ODB=$(ECO_FLOW)/final.odb CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_SPEF=$(ECO_FLOW)/final.spef \
 	CHECK_FLOORPLAN_ODB=$(FLOW_BUILD)/2_2_floorplan.odb CHECK_VIEWS=$(ECO_VIEWS) CHECK_DESIGN=$(ECO_SRC)/design.json CHECK_BIST_FLAGS=--counters
@@ -55,10 +53,10 @@ signoff:
 	$(MAKE) --no-print-directory eco-synth $(ECO_FLOW)/generic_eco.json > build/eco-synth.log 2>&1 & eco_synth_pid=$$!; \
 	$(MAKE) --no-print-directory final || { wait $$eco_synth_pid; exit 1; }; \
 	wait $$eco_synth_pid || status=1; \
-	$(MAKE) --no-print-directory -j3 eco eco-views-signoff > build/eco.log 2>&1 & eco_pid=$$!; \
+	$(MAKE) --no-print-directory -j3 eco-views-signoff > build/eco.log 2>&1 & eco_pid=$$!; \
 	$(SIDE_NICE) $(MAKE) --no-print-directory -j3 gds views || status=1; \
-	while kill -0 $$eco_pid 2>/dev/null && ! grep -qs "$(ECO_SWEEPS_DONE)" $(ECO_FLOW)/eco_2_route.log; do sleep 20; done; \
 	$(SIDE_NICE) signoff run $(CONFIG) --out build/signoff $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & signoff_pid=$$!; \
+	while kill -0 $$eco_pid 2>/dev/null && ! grep -qs "$(ECO_SWEEPS_DONE)" $(ECO_FLOW)/eco_2_route.log; do sleep 20; done; \
 	$(SIDE_NICE) $(MAKE) --no-print-directory own-checks CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
 		CHECK_SPEF=$(FLOW_BUILD)/final.spef CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-final \
 		> build/own-checks.log 2>&1 & checks_pid=$$!; \
@@ -66,18 +64,20 @@ signoff:
 		CHECK_BUILD=build/checks-faults > build/own-faults.log 2>&1 & faults_pid=$$!; \
 	wait $$eco_pid || status=1; \
 	date -u +"counter ECO, its GDS, abstract and timing models ended %FT%TZ" >> $(FLOW_BUILD)/stage_times.txt; \
+	wait $$signoff_pid || status=1; \
+	date -u +"base sign-off ended %FT%TZ" >> $(FLOW_BUILD)/stage_times.txt; \
 	signoff run $(ECO_CONFIG) --out build/signoff-eco $(SIGNOFF_FLAGS) > build/signoff-eco.log 2>&1 & eco_signoff_pid=$$!; \
-	{ $(SIDE_NICE) $(MAKE) --no-print-directory -j3 eco-views && $(SIDE_NICE) $(MAKE) --no-print-directory check-eco-sdc-fault; } \
-		> build/eco-sdc.log 2>&1 & eco_sdc_pid=$$!; \
+	{ $(SIDE_NICE) $(MAKE) --no-print-directory eco eco-views && $(SIDE_NICE) $(MAKE) --no-print-directory check-eco-sdc-fault; } \
+		> build/eco-views.log 2>&1 & eco_views_pid=$$!; \
 	$(SIDE_NICE) $(MAKE) --no-print-directory own-checks $(ECO_CHECKS) CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-eco \
 		> build/own-checks-eco.log 2>&1 & eco_checks_pid=$$!; \
 	$(SIDE_NICE) $(MAKE) --no-print-directory check-own-faults $(ECO_CHECKS) CHECK_BUILD=build/checks-eco-faults \
 		> build/own-faults-eco.log 2>&1 & eco_faults_pid=$$!; \
-	for pid in $$signoff_pid $$checks_pid $$faults_pid $$eco_signoff_pid $$eco_sdc_pid $$eco_checks_pid $$eco_faults_pid; do \
+	for pid in $$checks_pid $$faults_pid $$eco_signoff_pid $$eco_views_pid $$eco_checks_pid $$eco_faults_pid; do \
 		wait $$pid || status=1; \
 	done; \
 	for log in build/eco-synth.log build/signoff.log build/own-checks.log build/own-faults.log build/eco.log \
-		build/signoff-eco.log build/eco-sdc.log build/own-checks-eco.log build/own-faults-eco.log; do echo "== $$log"; cat $$log; done; \
+		build/signoff-eco.log build/eco-views.log build/own-checks-eco.log build/own-faults-eco.log; do echo "== $$log"; cat $$log; done; \
 	date -u +"sign-off, own checks and fault runs ended %FT%TZ" >> $(FLOW_BUILD)/stage_times.txt; \
 	exit $$status
 

@@ -431,10 +431,12 @@ Each stage appends its wall time to ``build/flow/stage_times.txt``.
 
 Release 1.2 adds the counter ECO to the same run (ECO plan). The ECO's synthesis runs beside the base's
 flow, and the rest of the ECO starts on the base's final database. Beside it, at a lower priority (nice
-10), run the base's GDS and views at once, and the base's sign-off, own checks and fault runs once the
-ECO's first detailed routing begins its third iteration, so that its two sweeps over the whole die run
-alone. The ECO's sign-off starts once its GDS, LEF and Liberty are written, the only views that it reads,
-with its SDC views, own checks and fault runs beside it at nice 10. The ECO's stages, with the times of the
+10), run the base's GDS and views, then its sign-off, and the base's own checks and fault runs once the
+ECO's first detailed routing begins its third iteration, so that its two sweeps over the whole die share
+the machine only with the sign-off. The ECO's sign-off starts once its GDS, LEF and Liberty are written,
+the only views that it reads, and the base's sign-off has ended (two sign-offs in their first minutes
+with the own checks and fault runs beside them ran out of memory), with its final report, SDC views, own
+checks and fault runs beside it at nice 10. The ECO's stages, with the times of the
 one-round development run (flow of commit 843a2bc, 12 threads, run record "Counter ECO, one-round
 development run") and of the release run of commit d819454 (run record "Release 1.2 run", 12 threads,
 from an empty build):
@@ -496,20 +498,27 @@ Where the time goes, and what the order above changes (design review R39):
 - The base takes 140 minutes to its final database and cannot change, so the ECO must end its sign-off
   within 160 minutes of it. The one-round development run's stages add up to 135.6 minutes after the
   base, alone on the machine; with the base's 139.8 and 0.4 for the patch the run would take 276 minutes.
-  In a release run the base's sign-off, own checks and fault runs share the machine with the ECO's later
-  routing iterations, its post-processing and the start of its sign-off, so about 280 to 290 minutes are
-  to be expected. No run has measured the order above from an empty build yet.
+  In a release run the base's sign-off shares the machine with the ECO's routing from its start, and the
+  base's own checks and fault runs with its later iterations and post-processing, so about 280 to 290
+  minutes are to be expected, if the base's sign-off (72 minutes in run "Release 1.2 run") ends before
+  the ECO's LEF and Liberty are written, about 83 minutes after the base's final database. No run has
+  measured the order above from an empty build yet.
 - Every detailed routing costs two sweeps over the whole die, whatever the change (13.6 and 14.5 minutes
   alone, 27.9 and 15.7 beside the base's sign-off, own checks and fault runs), then about 32 minutes of
   later iterations, of which the first guides-tiles iteration ran on about one thread for 9 minutes. The
-  base's sign-off, own checks and fault runs therefore wait for the third iteration, at nice 10.
+  base's own checks and fault runs, which compile and simulate on many cores, therefore wait for the
+  third iteration, at nice 10.
+- Memory: the ECO's routing holds 20 to 22 GB. The ECO's sign-off with its final report, SDC views, own
+  checks and fault runs beside it peaked at 29.3 GB used (test on the one-round run's build, ``free`` every 10 s); with
+  the base's sign-off, own checks and fault runs all starting beside it as well, the out-of-memory killer
+  ended the ECO's sign-off seven minutes in. So the ECO's sign-off waits for the base's.
 - The second round ran in both earlier runs for the same two hold endpoints; with the first repair on the
   patch's estimated wires (design review R38) the first round's extraction showed none, so it did not run.
 - The ECO's sign-off takes 53 to 60 minutes, most of it in its timing audits (``exceptions``, ``clocks``,
   ``constrained`` and ``sdc`` end together), one thread each, of which ``shift``'s is the longest. It
-  reads only the GDS, LEF and Liberty of the views, so it starts once those are written; the SDC views
-  and their checks (about 9 minutes in run "Release 1.2 run") and the final report (3 to 4 minutes) run
-  beside it.
+  reads only the GDS, LEF and Liberty of the views, so it starts once those are written; the final report
+  (3 to 4 minutes) and the SDC views with their checks (about 9 minutes side by side in run "Release 1.2
+  run", one session at a time here) run beside it.
 - Routing only the changed nets with the other wires held (the sign-off command's notes on closing,
   section "ECOs") was tried and not adopted (run record "Held routing trials"): its first iteration took 4
   minutes instead of 17, but held wires over the new cells left violations that only freeing those nets

@@ -110,7 +110,8 @@ Open:
   "Run time"). In that flow the ECO's first repair timed the patch's new nets without wires (design review
   R38), which cost a second routing round; the current flow adds their placement estimates, and its
   development run needed one round. `make signoff` now orders its jobs so that the ECO's chain shares the
-  machine less; no release run has measured it yet. Section "Release 1.2" lists what is open.
+  machine less and the two sign-offs do not overlap (together they ran out of memory); no release run has
+  measured it yet. Section "Release 1.2" lists what is open.
 - CI: `.ci/run` in a clean clone of 8afe627 with an empty HOME passed in 31.4 minutes, over the aim of
   20, beside a routing trial.
 - A run's sign-off fails `rebuilt` until the views that it wrote are committed, so a release is the run's
@@ -258,11 +259,11 @@ Before the release run:
   wires over the new cells left violations that only freeing those nets mends, and a second pass with them
   free cost what the unheld routing's first iterations cost, so the flow routes unheld again.
 - Current flow (commit 843a2bc, then documents): the first repair on the patch's estimated wires; the
-  ECO's final stage in two sessions, its report beside the views; in `make signoff`, the base's GDS and
-  views at nice 10 beside the ECO from the start, the base's sign-off, own checks and fault runs at nice 10
-  once the ECO's router begins its third iteration, and the ECO's sign-off once its GDS, LEF and Liberty
-  are written, with its SDC views, own checks and fault runs beside it at nice 10 (plan, section "Run
-  time").
+  ECO's final stage in two sessions, its report beside the views; in `make signoff`, the base's GDS,
+  views and sign-off at nice 10 beside the ECO from the start, the base's own checks and fault runs at
+  nice 10 once the ECO's router begins its third iteration, and the ECO's sign-off once its GDS, LEF and
+  Liberty are written and the base's sign-off has ended, with its final report, SDC views, own checks and
+  fault runs beside it at nice 10 (plan, section "Run time").
 - Its development run (record "Counter ECO, one-round development run", 12 threads, on release 1.1's
   build): first round 1,501 nets, 11,484 violations to 0 in 13 iterations (63.8 minutes with pin
   access), no second round, routing stage 78.6 minutes; final report setup +5.4 ps, hold +2.0 ps, no slew
