@@ -42,8 +42,9 @@ ci: test-model check-function eco-function flow-ci
 # The ECO's sign-off starts once its GDS, abstract and timing models are written, the only views that it
 # reads, and once the base's sign-off has ended: with both sign-offs in their first minutes beside the
 # own checks and fault runs, the out-of-memory killer ended the ECO's on this machine (47 GB; run
-# record "Counter ECO, one-round development run"). Beside it, at nice 10, run the ECO's final report
-# and then its SDC views and their checks, one session at a time, and its own checks and fault runs.
+# record "Counter ECO, one-round development run"). Beside it, at nice 10, run the ECO's own checks and
+# fault runs, and its final report, then its SDC views and their checks two sessions at a time (3.9 GB
+# each; one at a time they took as long as the sign-off).
 SIDE_NICE := nice -n 10
 ECO_SWEEPS_DONE := Start 2nd optimization iteration
 ECO_CHECKS := CHECK_ODB=$(ECO_FLOW)/final.odb CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_SPEF=$(ECO_FLOW)/final.spef \
@@ -67,8 +68,8 @@ signoff:
 	wait $$signoff_pid || status=1; \
 	date -u +"base sign-off ended %FT%TZ" >> $(FLOW_BUILD)/stage_times.txt; \
 	signoff run $(ECO_CONFIG) --out build/signoff-eco $(SIGNOFF_FLAGS) > build/signoff-eco.log 2>&1 & eco_signoff_pid=$$!; \
-	{ $(SIDE_NICE) $(MAKE) --no-print-directory eco eco-views && $(SIDE_NICE) $(MAKE) --no-print-directory check-eco-sdc-fault; } \
-		> build/eco-views.log 2>&1 & eco_views_pid=$$!; \
+	{ $(SIDE_NICE) $(MAKE) --no-print-directory eco && $(SIDE_NICE) $(MAKE) --no-print-directory -j2 eco-views \
+		&& $(SIDE_NICE) $(MAKE) --no-print-directory check-eco-sdc-fault; } > build/eco-views.log 2>&1 & eco_views_pid=$$!; \
 	$(SIDE_NICE) $(MAKE) --no-print-directory own-checks $(ECO_CHECKS) CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-eco \
 		> build/own-checks-eco.log 2>&1 & eco_checks_pid=$$!; \
 	$(SIDE_NICE) $(MAKE) --no-print-directory check-own-faults $(ECO_CHECKS) CHECK_BUILD=build/checks-eco-faults \

@@ -509,16 +509,18 @@ Where the time goes, and what the order above changes (design review R39):
   base's own checks and fault runs, which compile and simulate on many cores, therefore wait for the
   third iteration, at nice 10.
 - Memory: the ECO's routing holds 20 to 22 GB. The ECO's sign-off with its final report, SDC views, own
-  checks and fault runs beside it peaked at 29.3 GB used (test on the one-round run's build, ``free`` every 10 s); with
-  the base's sign-off, own checks and fault runs all starting beside it as well, the out-of-memory killer
-  ended the ECO's sign-off seven minutes in. So the ECO's sign-off waits for the base's.
+  checks and fault runs beside it peaked at 29.3 GB used (test on the one-round run's build, ``free`` every
+  10 s, with one SDC view session of 3.9 GB at a time; two at a time add one more); with the base's sign-off, own checks and fault runs all starting beside it as well, the
+  out-of-memory killer ended the ECO's sign-off seven minutes in. So the ECO's sign-off waits for the
+  base's.
 - The second round ran in both earlier runs for the same two hold endpoints; with the first repair on the
   patch's estimated wires (design review R38) the first round's extraction showed none, so it did not run.
 - The ECO's sign-off takes 53 to 60 minutes, most of it in its timing audits (``exceptions``, ``clocks``,
   ``constrained`` and ``sdc`` end together), one thread each, of which ``shift``'s is the longest. It
   reads only the GDS, LEF and Liberty of the views, so it starts once those are written; the final report
-  (3 to 4 minutes) and the SDC views with their checks (about 9 minutes side by side in run "Release 1.2
-  run", one session at a time here) run beside it.
+  (3 to 7 minutes) and then the SDC views with their checks run beside it, two sessions at a time: side
+  by side they took about 9 minutes in run "Release 1.2 run", and one at a time, with the final report
+  first, 53.6 minutes beside the sign-off, as long as the sign-off itself.
 - Routing only the changed nets with the other wires held (the sign-off command's notes on closing,
   section "ECOs") was tried and not adopted (run record "Held routing trials"): its first iteration took 4
   minutes instead of 17, but held wires over the new cells left violations that only freeing those nets

@@ -198,6 +198,31 @@ constraints 2707``. The standalone SDC views read back within 0.1 ps of the cons
 setup +5.4 ps, hold +2.0 ps, 22,551 endpoints; ``bist`` the same; ``shift`` hold +2.0 ps, 32,270
 endpoints). The LEF is byte for byte release 1.1's.
 
+make signoff on the finished build
+----------------------------------
+
+``make signoff`` (commit 2716652, without ``--record``) then ran on this build, where every stage was done,
+from 18:12:57 UTC: of the ECO, only the final report (through its new rule) and the GDS ran again; the
+base's views were written again; and, since the routing log already held the router's third iteration, both
+sign-offs, both configurations' own checks and fault runs, and the ECO's SDC views started within five
+minutes of each other. The base's sign-off passed (``SIGNOFF PASS masirah_ere: 30 passed; not applicable:
+frozen, antenna, levels, faults``), its own checks all passed and every fault run rejected its damaged
+input, and the ECO's SDC views read back within 0.1 ps; but at 18:25:41 the out-of-memory killer ended the
+ECO's sign-off (its main process, 11.4 GB resident), seven minutes in, and the target failed. So ``make
+signoff`` (commit fdb63d4) starts the ECO's sign-off only once the base's has ended, with the ECO's final
+report, SDC views and their checks beside it, one session at a time (two for the SDC views since the next
+commit).
+
+The ECO's part of that order alone (``/var/cache/masirah-ere/phasec.sh``, uncommitted: the ECO's sign-off
+with the final report, SDC views and checks, own checks and fault runs beside it at nice 10, on this build,
+from 19:21:45 UTC) peaked at 29.3 GB used (``free`` every 10 s, peak at 19:35:56), against 47 GB.
+The ECO's sign-off passed there in 53.8 minutes (``SIGNOFF PASS masirah_ere_eco: 31 passed; not applicable:
+antenna, levels, faults``, its ``record`` item 18 of 18 against the rows committed above), beside a CI run
+for its last 24 minutes; the own checks and fault runs passed. The final report with the SDC views and
+their checks, one session at a time, took 53.6 minutes (ended 20:15:20), as long as the sign-off, so ``make
+signoff`` writes the SDC views two sessions at a time: one ``view_sdc.tcl`` session on the same database
+peaked at 3.9 GB resident (``/usr/bin/time -v``, 4.8 minutes, its SDC byte for byte the built one).
+
 Layout
 ------
 
