@@ -112,8 +112,8 @@ Open:
   development run needed one round. `make signoff` now orders its jobs so that the ECO's chain shares the
   machine less and the two sign-offs do not overlap (together they ran out of memory); no release run has
   measured it yet. Section "Release 1.2" lists what is open.
-- CI: `.ci/run` in a clean clone of 8afe627 with an empty HOME passed in 31.4 minutes, over the aim of
-  20, beside a routing trial.
+- CI: `.ci/run` in a clean clone of fdb63d4 with an empty HOME passed in 29.3 minutes, over the aim of
+  20, beside a sign-off test; later commits change only `make signoff` and documents.
 - A run's sign-off fails `rebuilt` until the views that it wrote are committed, so a release is the run's
   commit plus its views, judged by `signoff run --release`.
 
@@ -258,7 +258,8 @@ Before the release run:
   other wired net held as a special net. Its first iteration took 4 minutes instead of 17, but the held
   wires over the new cells left violations that only freeing those nets mends, and a second pass with them
   free cost what the unheld routing's first iterations cost, so the flow routes unheld again.
-- Current flow (commit 843a2bc, then documents): the first repair on the patch's estimated wires; the
+- Current flow (commit bd9489a, whose results are those of 843a2bc; the later commits change only the
+  order of `make signoff`'s jobs, and documents): the first repair on the patch's estimated wires; the
   ECO's final stage in two sessions, its report beside the views; in `make signoff`, the base's GDS,
   views and sign-off at nice 10 beside the ECO from the start, the base's own checks and fault runs at
   nice 10 once the ECO's router begins its third iteration, and the ECO's sign-off once its GDS, LEF and
@@ -278,6 +279,11 @@ Before the release run:
   clock-to-output up to 74.0 ps later at SS.
 - The ECO's final stage repeats the base's final script in two files of its own (`eco/final.tcl` and
   `eco/final_report.tcl`), since the base's scripts are frozen; `duplicates` lists both pairs.
+- `make signoff` on the finished build (run record "Counter ECO, one-round development run") ran both
+  sign-offs, both own checks and both fault runs together, and the out-of-memory killer ended the ECO's
+  sign-off; so the ECO's sign-off now waits for the base's. The ECO's part of the order alone peaked at
+  29.3 GB used of 47 and passed: `SIGNOFF PASS masirah_ere_eco: 31 passed; not applicable: antenna,
+  levels, faults`, with `record` 18 of 18 against the committed rows.
 - Next: a release run of the commit that carries these views and rows, from an empty build, started in a
   session's first minute.
 - Not run: a release run within the 5-hour budget; `make signoff` in its current order from an empty
