@@ -38,7 +38,8 @@ ci: test-model check-function eco-function flow-ci
 # which every thread works on; in run "Release 1.2 run" the first sweep took 27.9 minutes beside the
 # base's sign-off, own checks and fault runs, against 13.6 alone in run "Counter ECO, one-round
 # development run". So the base's own checks and fault runs, which compile and simulate on many cores,
-# start once the router begins its third iteration (or the ECO has ended).
+# start once the router begins its third iteration (or the ECO has ended), at the lowest priority (nice
+# 19), below the base's sign-off, for which the ECO's sign-off waits.
 # The ECO's sign-off starts once its GDS, abstract and timing models are written, the only views that it
 # reads, and once the base's sign-off has ended: with both sign-offs in their first minutes beside the
 # own checks and fault runs, the out-of-memory killer ended the ECO's on this machine (47 GB; run
@@ -46,6 +47,7 @@ ci: test-model check-function eco-function flow-ci
 # fault runs, and its final report, then its SDC views and their checks two sessions at a time (3.9 GB
 # each; one at a time they took as long as the sign-off).
 SIDE_NICE := nice -n 10
+LAST_NICE := nice -n 19
 ECO_SWEEPS_DONE := Start 2nd optimization iteration
 ECO_CHECKS := CHECK_ODB=$(ECO_FLOW)/final.odb CHECK_NETLIST=$(ECO_FLOW)/final.v CHECK_SPEF=$(ECO_FLOW)/final.spef \
 	CHECK_FLOORPLAN_ODB=$(FLOW_BUILD)/2_2_floorplan.odb CHECK_VIEWS=$(ECO_VIEWS) CHECK_DESIGN=$(ECO_SRC)/design.json CHECK_BIST_FLAGS=--counters
@@ -58,10 +60,10 @@ signoff:
 	$(SIDE_NICE) $(MAKE) --no-print-directory -j3 gds views || status=1; \
 	$(SIDE_NICE) signoff run $(CONFIG) --out build/signoff $(SIGNOFF_FLAGS) > build/signoff.log 2>&1 & signoff_pid=$$!; \
 	while kill -0 $$eco_pid 2>/dev/null && ! grep -qs "$(ECO_SWEEPS_DONE)" $(ECO_FLOW)/eco_2_route.log; do sleep 20; done; \
-	$(SIDE_NICE) $(MAKE) --no-print-directory own-checks CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
+	$(LAST_NICE) $(MAKE) --no-print-directory own-checks CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
 		CHECK_SPEF=$(FLOW_BUILD)/final.spef CHECK_REQUIRE_TREE=1 CHECK_BUILD=build/checks-final \
 		> build/own-checks.log 2>&1 & checks_pid=$$!; \
-	$(SIDE_NICE) $(MAKE) --no-print-directory check-own-faults CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
+	$(LAST_NICE) $(MAKE) --no-print-directory check-own-faults CHECK_ODB=$(FLOW_BUILD)/final.odb CHECK_NETLIST=$(FLOW_BUILD)/final.v \
 		CHECK_BUILD=build/checks-faults > build/own-faults.log 2>&1 & faults_pid=$$!; \
 	wait $$eco_pid || status=1; \
 	date -u +"counter ECO, its GDS, abstract and timing models ended %FT%TZ" >> $(FLOW_BUILD)/stage_times.txt; \

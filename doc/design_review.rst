@@ -394,7 +394,7 @@ and no 32-bit read can tear. Its findings:
        than the first pass left; the flow routes unheld. Since then: the first repair sees the patch's
        wires (R38), which spared the second round; the ECO's sign-off starts once its GDS, LEF and Liberty
        are written and the base's sign-off has ended, with the final report, SDC views, its own checks and
-       fault runs beside it at nice 10; and the base's own checks and fault runs wait, at nice 10, until the
+       fault runs beside it at nice 10; and the base's own checks and fault runs wait, at nice 19, until the
        ECO's router begins its third iteration. The one-round development run's stages add up to
        135.6 minutes after the base's final database, against the 160 that remain.
      - stage times of the run records "Release 1.2 run", "Held routing trials" and "Counter ECO, one-round

@@ -431,9 +431,9 @@ Each stage appends its wall time to ``build/flow/stage_times.txt``.
 
 Release 1.2 adds the counter ECO to the same run (ECO plan). The ECO's synthesis runs beside the base's
 flow, and the rest of the ECO starts on the base's final database. Beside it, at a lower priority (nice
-10), run the base's GDS and views, then its sign-off, and the base's own checks and fault runs once the
-ECO's first detailed routing begins its third iteration, so that its two sweeps over the whole die share
-the machine only with the sign-off. The ECO's sign-off starts once its GDS, LEF and Liberty are written,
+10), run the base's GDS and views, then its sign-off, and the base's own checks and fault runs (at nice
+19, below the sign-off) once the ECO's first detailed routing begins its third iteration, so that its two
+sweeps over the whole die share the machine only with the sign-off. The ECO's sign-off starts once its GDS, LEF and Liberty are written,
 the only views that it reads, and the base's sign-off has ended (two sign-offs in their first minutes
 with the own checks and fault runs beside them ran out of memory), with its final report, SDC views, own
 checks and fault runs beside it at nice 10. The ECO's stages, with the times of the
@@ -507,7 +507,9 @@ Where the time goes, and what the order above changes (design review R39):
   alone, 27.9 and 15.7 beside the base's sign-off, own checks and fault runs), then about 32 minutes of
   later iterations, of which the first guides-tiles iteration ran on about one thread for 9 minutes. The
   base's own checks and fault runs, which compile and simulate on many cores, therefore wait for the
-  third iteration, at nice 10.
+  third iteration, at nice 19, so that the base's sign-off, which the ECO's waits for, goes first. At nice
+  10 beside the sweeps the base's sign-off gets little more than the three cores that the router leaves,
+  so it may end after the ECO's LEF and Liberty and hold up the ECO's sign-off; no run has measured that.
 - Memory: the ECO's routing holds 20 to 22 GB. The ECO's sign-off with its final report, SDC views, own
   checks and fault runs beside it peaked at 29.3 GB used (test on the one-round run's build, ``free`` every
   10 s, with one SDC view session of 3.9 GB at a time; two at a time add one more); with the base's sign-off, own checks and fault runs all starting beside it as well, the

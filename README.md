@@ -262,7 +262,7 @@ Before the release run:
   order of `make signoff`'s jobs, and documents): the first repair on the patch's estimated wires; the
   ECO's final stage in two sessions, its report beside the views; in `make signoff`, the base's GDS,
   views and sign-off at nice 10 beside the ECO from the start, the base's own checks and fault runs at
-  nice 10 once the ECO's router begins its third iteration, and the ECO's sign-off once its GDS, LEF and
+  nice 19 once the ECO's router begins its third iteration, and the ECO's sign-off once its GDS, LEF and
   Liberty are written and the base's sign-off has ended, with its final report, SDC views, own checks and
   fault runs beside it at nice 10 (plan, section "Run time").
 - Its development run (record "Counter ECO, one-round development run", 12 threads, on release 1.1's
