@@ -258,7 +258,7 @@ Before the release run:
   other wired net held as a special net. Its first iteration took 4 minutes instead of 17, but the held
   wires over the new cells left violations that only freeing those nets mends, and a second pass with them
   free cost what the unheld routing's first iterations cost, so the flow routes unheld again.
-- Current flow (commit bd9489a, whose results are those of 843a2bc; the later commits change only the
+- Current flow (commit ebfa66a, whose results are those of 843a2bc; the later commits change only the
   order of `make signoff`'s jobs, and documents): the first repair on the patch's estimated wires; the
   ECO's final stage in two sessions, its report beside the views; in `make signoff`, the base's GDS,
   views and sign-off at nice 10 beside the ECO from the start, the base's own checks and fault runs at
