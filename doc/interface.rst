@@ -136,7 +136,8 @@ cycles, slot 0 to slot 3.
 
 * ``wr_ready`` is high in slot 0 only. A stripe can be accepted only at the edge that ends slot 0 (edge A).
 * ``rd0_ready`` and ``rd1_ready`` are low in slot 1 and high in slots 0, 2 and 3.
-* All three are low while the core is in reset and while ``bist_mode`` is high.
+* All three are low while the core is in reset and in each cycle that follows an edge at which ``bist_mode``
+  is sampled high.
 
 A stripe that is not presented in slot 0 waits for slot 0 of the next frame. Nothing else changes: the read
 ports still see their low cycle in every frame, whether or not a stripe was written.
@@ -249,7 +250,8 @@ byte is on the egress bus.
    * - a packet's last cell that is held by the packer
      - one more, so 7 or 8
 
-The same figures hold for direct and rebuilt reads. The maximum is 8.
+The same figures hold for direct and rebuilt reads. The maximum is 8. A request raised while its port is
+closed by a reset or by ``bist_mode`` counts from the first cycle in which its ready is high.
 
 Resets
 ------
@@ -271,7 +273,7 @@ synchronizer of its own domain.
      - kept
    * - ``axi_rst_n``
      - 4 ``axi_clk`` cycles
-     - AXI4-Lite channel state, pending responses, read data, the register copies of the BIST results
+     - AXI4-Lite channel state, pending responses, read data
      - kept
 
 Core reset timing, with E0 the first edge at which ``rst_n`` is sampled low and R0 the first edge at which it
@@ -280,22 +282,25 @@ is sampled high again:
 * ``rdP_ready`` and ``wr_ready`` are low in every cycle after edge E0+1, so E0+1 is the last edge at which a
   stripe or a request can be accepted.
 * Core state is cleared at edge E0+4. A request accepted before that is dropped if its cell has not yet
-  reached the egress bus, and a stripe accepted before that may or may not be written.
+  reached the egress bus. A stripe accepted at E0+1 or earlier is written whole, in every data bank and the
+  parity bank.
 * The core is in reset at every edge from E0+4 to R0+3, which clear it. The cycle after edge R0+3 is slot 0,
-  the readies are high in it, and a stripe or a request can be accepted at edge R0+4.
+  the readies are high in it, and a stripe or a request can be accepted at edge R0+4. Where a new reset
+  begins before R0+3, its own timing holds and the readies stay low.
 
 While the core is in reset, ``egP_valid``, ``bist_done`` and ``bist_fail`` are low.
 
 The AXI4-Lite slave accepts no transfer while either reset is in effect. ``axi_awready``, ``axi_wready`` and
-``axi_arready`` are low while the register domain is in reset, and they also follow the core reset one or two
-``clk`` cycles late, through a register on ``axi_clk``. No AXI transfer is accepted at any edge from E0+4 to
-R0+3, and one can be accepted again at the first ``axi_clk`` edge from R0+4 on. So a register write that would
-start a BIST run is never accepted while the core logic that runs it is in reset. A response that is already
-pending on B or R is still delivered during a core reset.
+``axi_arready`` are low while the register domain is in reset. An idle channel can take a transfer at every
+``axi_clk`` edge up to E0+3 and at none from E0+4 to R0+3, and can take one again at the first ``axi_clk``
+edge from R0+4 on. So a register write that would start a BIST run is never accepted while the core logic
+that runs it is in reset. A response that is already pending on B or R is still delivered during a core
+reset.
 
 Register reset timing, with F0 the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled low and G0 the
 first at which it is sampled high: the AXI readies are low after ``axi_clk`` edge F0+1, the register domain is
-cleared at every ``axi_clk`` edge from F0+2 to G0+1, and a transfer can be accepted at G0+2.
+cleared at every ``axi_clk`` edge from F0+2 to G0+1, and a transfer can be accepted at G0+2. A ``START`` or
+``CLEAR`` write whose B response had not yet been raised is lost.
 
 When only the register reset is applied, the core goes on serving reads and writes, and a BIST run in
 progress completes. Its results can be read once the register reset has ended.
@@ -304,21 +309,25 @@ BIST
 ----
 
 ``bist_mode`` is static. It is changed only while ``rst_n`` is asserted. While it is high, the stripe and read
-ports accept nothing and the egress buses stay idle.
+ports are closed as section Schedule gives, and the egress buses are idle from edge E0+4 of the reset in which
+it rose.
 
 A run starts on a rising edge of ``bist_start`` or on a write of 1 to ``BIST_CTRL.START``, if ``bist_mode`` is
-high and no run is in progress. Otherwise the start is ignored. ``bist_start`` is sampled at every edge, also
-in reset, so a level that rose during a core reset is not a start. A run first waits 8 cycles, so that
-transfers accepted before ``bist_mode`` rose leave the pipeline, then runs March C- on all 2(N+1) macros at
-once, one macro access a cycle:
+high and no run is in progress at the edge at which it acts. Otherwise the start is ignored. A start acts at
+the edge after the one that samples a rising ``bist_start``, or after the edge at which ``axi_bvalid`` rises
+for a ``START`` write, and ``bist_done`` falls there. A run is in progress up to and including the edge at
+which its ``bist_done`` rises. ``bist_start`` is sampled at every edge, also in reset. A rise first sampled at
+an edge from E0+3 to R0+2 is not a start; one first sampled at R0+3 or later is. A run first waits 8 cycles,
+so that transfers accepted before ``bist_mode`` rose leave the pipeline, then runs March C- on all 2(N+1)
+macros at once, one macro access a cycle:
 
 (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), (r0)
 
 with all-zero and all-one words. The first and last elements also run upward. Counted as latency is, from
 the first cycle in which ``bist_start`` is high to the first cycle in which ``bist_done`` is high, a run takes
-2,582 cycles: 2 to detect the start, 8 to wait, 2,560 accesses and 12 to bring the last compare home. From the
-edge that accepts the W transfer of a ``START`` write it takes 2,584 cycles. It leaves every row at zero, so the parity of every row
-is consistent afterwards.
+2,582 cycles: 2 to detect the start, 8 to wait, 2,560 accesses and 12 to bring the last compare home. Counted
+the same way from the cycle in which the later of the AW and W transfers of a ``START`` write is accepted, it
+takes 2,584 cycles. It leaves every row at zero, so the parity of every row is consistent afterwards.
 
 For each macro the run records whether any read differed from the expected word and the row of the first
 such read, in the order of the march. ``bist_done`` rises when the run ends and stays high until the next
@@ -397,21 +406,21 @@ bytes whose ``axi_wstrb`` bit is set.
      - 0
      - ``BUSY``
      - RO
-     - 0
+     - not reset by ``axi_rst_n``
      - a run is in progress
    * -
      -
      - 1
      - ``DONE``
      - RO
-     - 0
+     - not reset by ``axi_rst_n``
      - the last run has finished
    * -
      -
      - 2
      - ``FAIL``
      - RO
-     - 0
+     - not reset by ``axi_rst_n``
      - the last run has finished and at least one macro failed in it
    * -
      -
@@ -425,7 +434,7 @@ bytes whose ``axi_wstrb`` bit is set.
      - 2N+1:0 (21:0)
      - ``MAP``
      - RO
-     - 0
+     - not reset by ``axi_rst_n``
      - bit m is set if macro m failed in the last run
    * -
      -
@@ -474,7 +483,7 @@ bytes whose ``axi_wstrb`` bit is set.
      - 7:0
      - ``ROW``
      - RO
-     - 0
+     - not reset by ``axi_rst_n``
      - row of macro m's first failing read, in the order of the march, 0 if the macro did not fail
    * -
      -
@@ -488,7 +497,7 @@ bytes whose ``axi_wstrb`` bit is set.
      - 31
      - ``FAIL``
      - RO
-     - 0
+     - not reset by ``axi_rst_n``
      - macro m failed in the last run, the same as bit m of ``BIST_FAIL_MAP``
 
 The reset column gives the value after ``axi_rst_n``. A read of ``BIST_CTRL`` or ``COUNTER_CTRL`` returns 0
@@ -502,7 +511,8 @@ A read of an address outside the table returns 0 with ``SLVERR``, and a write th
 The BIST results are carried into the register domain by pipeline registers. A read whose AR is accepted 8
 ``clk`` cycles or more after an event sees it, where the event is the B handshake of a ``START`` write, the
 edge that samples a rising ``bist_start``, or the rise of ``bist_done``. ``BUSY`` reads 1 from then on until the run ends, and
-``DONE``, ``FAIL``, the map and the addresses are cleared by a start and by a core reset.
+``DONE``, ``FAIL``, the map and the addresses are cleared by a start and by a core reset. A read accepted at
+R0+4 or later sees them cleared.
 
 Event counters
 ^^^^^^^^^^^^^^
@@ -536,8 +546,7 @@ written during a BIST run or with the ports idle behaves the same.
        No AXI transfer is accepted from E0+4 to R0+3, and the first read accepted after that returns the
        events since R0+4
    * - register reset alone (``axi_rst_n``)
-     - not changed, and counting goes on. A clear whose B response had not yet been raised is lost. A read
-       accepted at G0+2 or later returns the running count
+     - not changed, and counting goes on. A read accepted at G0+2 or later returns the running count
    * - both resets
      - as for the core reset
    * - ``bist_mode`` high
